@@ -32,7 +32,7 @@ lint:
 # ----------------------------------------------------------------------------
 
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the globally placed database, as CI runs them.
 ci-early: build/flow/global_place.odb

@@ -428,10 +428,26 @@ The outline follows from the area. The scan netlist's cells and taps take
 8.36 x 42 um), 14,771 um2 in all. At 54% utilization that needs a core of
 27,350 um2. A die twice as wide as it is tall, with a margin of 2.16 um on
 each side and its height rounded to two rows, is 239.76 x 119.88 um, with a
-core of 235.44 x 115.56 um (27,207 um2, 54.3% utilization). The SRAM row with its three 15 um pin channels is 137 um
-long and 42 um tall, which leaves a band 73 um tall over the whole width and
-an east bay of 98 um for the logic. These figures are from the run
-``place_r4`` and become the frozen outline at RTL freeze.
+core of 235.44 x 115.56 um (27,207 um2, 54.3% utilization). The SRAM row with
+its three 15 um pin channels is 137 um long and 42 um tall, which leaves a
+band 73 um tall over the whole width and an east bay of 98 um for the logic.
+These figures are from the run ``place_r4``; with RTL freeze (9) this is the
+frozen outline:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die (width x height)
+     - 239.76 x 119.88 um, 2:1
+   * - core
+     - 235.44 x 115.56 um, 2.16 um margin on every side
+   * - utilization at the floorplan
+     - 54.3% (scan netlist cells, taps and SRAMs)
+   * - pins
+     - pixel and reference inputs on the west edge, output stream on the
+       east edge, AXI4-Lite, clocks, resets and scan on the north edge
 
 8.3 Line buffers
 ----------------
@@ -440,3 +456,15 @@ The current buffer keeps 8 rows. Row ``n`` overwrites row ``n-8``, and the
 oldest row read in line ``n`` is row ``n-5``. The reference buffer keeps 12
 rows. Row ``n`` overwrites row ``n-12``, and the oldest row read is ``n-7`` in a
 search line.
+
+9. RTL freeze
+=============
+
+The RTL in ``rtl/`` is frozen, with ``SEARCH_RANGE`` 4 and the outline of
+8.2. The runs that led to it (the first synthesis, placement, clock trees
+and global routing, listed in the run table) called for no RTL change: the
+worst setup path after global routing and repair missed the period by 2.5 ps,
+and the open items are the clock tree's balance and routing, which are flow
+items. From freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, and the change and its reason are recorded with
+it. Coverage joins the continuous integration from freeze on.

@@ -74,7 +74,7 @@ STAGE_SETTINGS_cts       = THREADS PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_
                            SETUP_MARGIN_PS REPAIR_TNS_PCT REPAIR_MAX_ITERATIONS CTS_BUFFER CTS_DELAY_BUFFER \
                            CTS_CLOCK_LAYER CTS_BALANCE_PS CTS_PAD_LIMIT CTS_HOLD_MARGIN_PS
 STAGE_SETTINGS_route     = THREADS PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLOCK_LAYER \
-                           ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS \
+                           ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS ROUTE_ITERATIONS FILL_CELLS \
                            SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_TNS_PCT REPAIR_MAX_ITERATIONS HOLD_ROUNDS
 STAGE_SETTINGS_final     = THREADS PLACE_DONT_USE CTS_CLOCK_LAYER
 
@@ -117,7 +117,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts.hash | $(FLOW_LIBS)
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
 $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_LIBS)
-	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,route,timeout $(ROUTE_TIMEOUT_S) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.hash | $(FLOW_LIBS)
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)

@@ -65,7 +65,16 @@ export CTS_HOLD_MARGIN_PS     = 15
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export ROUTE_LAYER_ADJUSTMENT = 0.25
+# Capacity held back from global routing on each layer. With 0.25 on every
+# layer the router put 35% usage on M2 and 32% on M3 against under 5% on M5
+# to M7, and detailed routing left 19,294 markers after its first pass, most
+# on M2 (run cts_route). These values halve the M2 demand for 1% more wire
+# (run route_adjust, judged at global route).
+export ROUTE_LAYER_ADJUSTMENT = M2 0.7 M3 0.6 M4 0.4 M5 0.2 M6 0.2 M7 0.1
+# Detailed routing is most of the stage's run time; it gets its own pinned
+# thread count, and the stage its own time-out.
+export ROUTE_THREADS          = 12
+export ROUTE_TIMEOUT_S        = 14400
 export HOLD_ROUNDS            = 5
 export ROUTE_ITERATIONS       = 64
 export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

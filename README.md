@@ -84,7 +84,7 @@ a sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/tnr.toml --only lock,design,bench,mutants` |
+| `make test` | the test command: `signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants` |
 | `make model-test` | reference model self-test |
 | `make cases` | regenerate the bench cases from the model |
 | `make sim CASE=name` | build the bench with Verilator (assertions on) and run one case or `all` |
