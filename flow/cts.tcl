@@ -19,6 +19,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # The tree builder puts SRAMs on a macro tree of their own, clocked well
 # before the registers. Their clock pins leave the net here and join the
 # register tree once it is built.
+set delay_master_gate [$db findMaster $::env(CTS_DELAY_BUFFER)]
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -27,6 +28,24 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Lockup latches beside their launching flops
+# ----------------------------------------------------------------------------
+# Scan stitching puts a lockup latch where its chain crosses to the
+# axil_clk flops, far from the gated branch whose clock it shares with the
+# flop before it, so the tree reached it 47 ps after that branch's mean
+# (run cts_route). Beside the launching flop it hangs on that flop's leaf;
+# the long wire then carries shift data at the scan period instead.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(LOCKUP_CELL)} continue
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "cts: [$inst getName] moved beside [[$driver getInst] getName]"
+}
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -82,6 +101,91 @@ foreach sram $srams {
   $iterm connect $best
   puts [format "cts: %s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+
+# ----------------------------------------------------------------------------
+# Gated branches balanced to the free register tree
+# ----------------------------------------------------------------------------
+# The tree builder balances the branches behind clock gates only coarsely:
+# on the first tree each gated group was within 8 ps, but the groups' means
+# lay from 364 to 425 ps at the slow corner against 411 ps for the registers
+# on the free tree (run cts_route, 77 ps of skew). Delay buffers go in ahead
+# of the clock input of each gate whose group comes early, as many as the
+# gap to the free tree's mean needs, in up to three rounds.
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc gated_groups {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set groups {}
+  dict for {pin corners} $pins {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    set gate [gate_of $iterm]
+    set key [expr {$gate eq "" ? "free" : [$gate getName]}]
+    dict lappend groups $key [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set result {}
+  dict for {key times} $groups {
+    dict set result $key [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $result
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_padding 0
+set step_guess 24.0
+for {set round 0} {$round < 3} {incr round} {
+  set groups [gated_groups]
+  set target [dict get $groups free]
+  set lowest $target
+  dict for {key mean} $groups { set lowest [expr {min($lowest, $mean)}] }
+  puts [format "cts: round %d, free tree mean %.1f ps, earliest gated group %.1f ps, %d delay buffers so far" \
+    $round $target $lowest $gate_padding]
+  set added 0
+  dict for {key mean} $groups {
+    if {$key eq "free"} continue
+    set count [expr {int(round(($target - $mean) / $step_guess))}]
+    if {$count <= 0} continue
+    set gate  [$block findInst $key]
+    set clock [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    for {set i 0} {$i < $count} {incr i} {
+      set name   "clkpad_gate_${gate_padding}"
+      set buffer [odb::dbInst_create $block $delay_master_gate $name]
+      set net    [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      set source [$clock getNet]
+      $clock disconnect
+      $clock connect $net
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $gate_x $gate_y
+      $buffer setPlacementStatus PLACED
+      incr gate_padding
+      incr added
+    }
+  }
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+set groups [gated_groups]
+set lowest [dict get $groups free]
+set highest $lowest
+dict for {key mean} $groups { set lowest [expr {min($lowest, $mean)}]; set highest [expr {max($highest, $mean)}] }
+puts [format "cts: %d gate delay buffers, gated and free group means from %.1f to %.1f ps at the slow corner" \
+  $gate_padding $lowest $highest]
 
 # ----------------------------------------------------------------------------
 # axil_clk balanced to clk

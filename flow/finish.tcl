@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 global_connect
 
 # ----------------------------------------------------------------------------

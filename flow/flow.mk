@@ -18,7 +18,7 @@ FLOW_STAMPS  = $(FLOW_BUILD)/stamps
 OPENROAD     = timeout 7200 openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS        = timeout 7200 yosys
 
-.PHONY: synth floorplan place cts route final signoff check-gds-bad ci-flow check-floorplan check-floorplan-bad flow-libs FORCE
+.PHONY: synth floorplan place cts route eco final signoff check-gds-bad ci-flow check-floorplan check-floorplan-bad flow-libs FORCE
 
 # ----------------------------------------------------------------------------
 # Run-time copies of the kit's Liberty
@@ -58,7 +58,8 @@ STAGE_INPUTS_global      = $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/scan
 STAGE_INPUTS_detail      = $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl flow/pictures.py flow/load.tcl $(FLOW_SDC)
 STAGE_INPUTS_cts         = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/backend.tcl flow/load.tcl $(FLOW_SDC)
 STAGE_INPUTS_route       = $(FLOW_BUILD)/cts.odb flow/route.tcl flow/backend.tcl flow/load.tcl $(FLOW_SDC)
-STAGE_INPUTS_final       = $(FLOW_BUILD)/route.odb flow/finish.tcl flow/backend.tcl flow/load.tcl flow/pictures.py \
+STAGE_INPUTS_eco         = $(FLOW_BUILD)/route.odb flow/eco.tcl flow/backend.tcl flow/load.tcl $(FLOW_SDC)
+STAGE_INPUTS_final       = $(FLOW_BUILD)/eco.odb flow/finish.tcl flow/backend.tcl flow/load.tcl flow/pictures.py \
                            flow/gds_check.py $(FLOW_SDC)
 
 STAGE_SETTINGS_synth     = DESIGN CLOCK_PERIOD_PS CLOCK_GATE_MIN_WIDTH ABC_DRIVER_CELL ABC_LOAD_FF \
@@ -72,10 +73,13 @@ STAGE_SETTINGS_detail    = THREADS PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_
                            SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_TNS_PCT REPAIR_MAX_ITERATIONS
 STAGE_SETTINGS_cts       = THREADS PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLVT_LIMIT_PCT \
                            SETUP_MARGIN_PS REPAIR_TNS_PCT REPAIR_MAX_ITERATIONS CTS_BUFFER CTS_DELAY_BUFFER \
-                           CTS_CLOCK_LAYER CTS_BALANCE_PS CTS_PAD_LIMIT CTS_HOLD_MARGIN_PS
+                           CTS_CLOCK_LAYER CTS_BALANCE_PS CTS_PAD_LIMIT CTS_HOLD_MARGIN_PS LOCKUP_CELL
 STAGE_SETTINGS_route     = THREADS PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLOCK_LAYER \
                            ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS ROUTE_ITERATIONS FILL_CELLS \
                            SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_TNS_PCT REPAIR_MAX_ITERATIONS HOLD_ROUNDS
+STAGE_SETTINGS_eco       = THREADS ROUTE_THREADS PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLOCK_LAYER \
+                           ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS SETUP_MARGIN_PS \
+                           REPAIR_MAX_ITERATIONS HOLD_ROUNDS ECO_HOLD_MARGIN_PS
 STAGE_SETTINGS_final     = THREADS PLACE_DONT_USE CTS_CLOCK_LAYER
 
 $(FLOW_STAMPS)/%.hash: FORCE
@@ -119,6 +123,9 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts.hash | $(FLOW_LIBS)
 $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_LIBS)
 	$(call run_stage,route,timeout $(ROUTE_TIMEOUT_S) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl)
 
+$(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.hash | $(FLOW_LIBS)
+	$(call run_stage,eco,timeout $(ROUTE_TIMEOUT_S) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+
 $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.hash | $(FLOW_LIBS)
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
@@ -130,13 +137,15 @@ $(FLOW_STAMPS)/global.hash:    $(FLOW_BUILD)/pdn.odb
 $(FLOW_STAMPS)/detail.hash:    $(FLOW_BUILD)/global_place.odb
 $(FLOW_STAMPS)/cts.hash:       $(FLOW_BUILD)/place.odb
 $(FLOW_STAMPS)/route.hash:     $(FLOW_BUILD)/cts.odb
-$(FLOW_STAMPS)/final.hash:     $(FLOW_BUILD)/route.odb
+$(FLOW_STAMPS)/eco.hash:       $(FLOW_BUILD)/route.odb
+$(FLOW_STAMPS)/final.hash:     $(FLOW_BUILD)/eco.odb
 
 synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/pdn.odb
 place:     $(FLOW_BUILD)/place.odb check-floorplan
 cts:       $(FLOW_BUILD)/cts.odb
 route:     $(FLOW_BUILD)/route.odb
+eco:       $(FLOW_BUILD)/eco.odb
 final:     $(FLOW_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
@@ -194,6 +203,9 @@ check-gds-bad: $(FLOW_BUILD)/final.odb
 # from each final DEF. signoff's verdict is kept while the project's own
 # checks run, and is the target's status.
 SIGNOFF_OUT   = build/signoff/tnr
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_ARGS ?=
 SIGNOFF_POWER = signoff/tnr.power.toml
 
 $(SIGNOFF_POWER): $(FLOW_BUILD)/final.odb flow/power_sources.py
@@ -202,7 +214,7 @@ $(SIGNOFF_POWER): $(FLOW_BUILD)/final.odb flow/power_sources.py
 signoff: $(FLOW_BUILD)/final.odb $(SIGNOFF_POWER)
 	@mkdir -p $(FLOW_LOGS)
 	@status=0; \
-	signoff run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) > $(FLOW_LOGS)/signoff.log 2>&1 || status=$$?; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(FLOW_LOGS)/signoff.log 2>&1 || status=$$?; \
 	tail -3 $(FLOW_LOGS)/signoff.log; \
 	$(MAKE) -q own-checks > /dev/null 2>&1; \
 	if [ $$? -ne 2 ]; then \

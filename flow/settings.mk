@@ -77,4 +77,6 @@ export ROUTE_THREADS          = 12
 export ROUTE_TIMEOUT_S        = 14400
 export HOLD_ROUNDS            = 5
 export ROUTE_ITERATIONS       = 64
+# Hold margin of the ECO on the routed, extracted database.
+export ECO_HOLD_MARGIN_PS     = 5
 export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

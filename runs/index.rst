@@ -54,3 +54,13 @@ macros, fill and taps.
      - 0
      - not run
      - 12,544
+   * - ``route_adjust``: layer adjustments and gated clock branches
+     - ``84b0bef`` database, settings of ``cb9ceb3``
+     - global route (four adjustment sets); first detailed-route pass (14,536 markers), then stopped
+     - 83,626
+     - -3.8
+     - -10.0
+     - 4.5
+     - 0
+     - not finished
+     - 12,550
