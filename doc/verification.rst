@@ -65,6 +65,14 @@ of 56 cycles in every checked row. At commit ``5ec2d16`` the runs together
 reach 99.0% of the RTL's lines and 97.9% of its branches, and catch 27 of 30
 mutants drawn over all modules (90%) and 20 of 20 in control logic.
 
+From RTL freeze on, the test command (``make test``, run by the continuous
+integration) is ``signoff run signoff/tnr.toml --only
+lock,design,bench,coverage,mutants``, so coverage is judged at every push.
+Its run for commit ``cb9ceb3`` passed every group: lines 99.0%, branches
+97.9%, mutants 90% and 100% in control logic, with the same three survivors
+as below; 25 points in constant functions, or in code that constants switch
+off, are not counted by the tool.
+
 Four of the drawn mutants survived the bench at commit ``bb4ba9f``. Each was
 applied by hand to a copy of the RTL and run on all eight cases, with every
 output port recorded in every cycle and compared with the real design. One

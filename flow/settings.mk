@@ -79,4 +79,6 @@ export HOLD_ROUNDS            = 5
 export ROUTE_ITERATIONS       = 64
 # Hold margin of the ECO on the routed, extracted database.
 export ECO_HOLD_MARGIN_PS     = 5
+# Each port other than the clocks gets a buffer of its own in the ECO stage.
+export PORT_BUFFER            = BUFx2_ASAP7_75t_L
 export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
