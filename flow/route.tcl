@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global and detailed routing, antennas and filler
+# route.tcl : global and detailed routing and antennas
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -63,13 +63,7 @@ detailed_route \
 write_db $build_dir/route_detail.odb
 set antenna_nets [check_antennas -report_file $report_dir/route_antennas.txt]
 
-# ----------------------------------------------------------------------------
-# Filler and supplies
-# ----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-check_supply
+# Filler cells go in at the ECO stage, which reads this database.
 
 # ----------------------------------------------------------------------------
 # Route reports
@@ -87,12 +81,8 @@ if {[file exists $report_dir/route_drc.rpt]} {
   close $handle
 }
 
-set wire_length 0.0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { set wire_length [expr {$wire_length + double([$wire getLength]) / $dbu}] }
-}
+# The signal wire length is the router's, in the stage log (sign-off
+# reports it as well); dbWire getLength returns no number in this release.
 
 set total [tcl::mathop::+ 0 {*}[dict values $markers]]
 set out [open $report_dir/route_summary.txt w]
@@ -102,7 +92,6 @@ puts $out [format "%-30s %12d" "global route overflow" 0]
 puts $out [format "%-30s %12d" "router DRC markers" $total]
 dict for {key count} $markers { puts $out [format "%-30s %12d" "  $key" $count] }
 puts $out [format "%-30s %12d" "antenna violating nets" $antenna_nets]
-puts $out [format "%-30s %12.0f" "signal wire length (um)" $wire_length]
 close $out
 puts [exec cat $report_dir/route_summary.txt]
 

@@ -81,4 +81,8 @@ export ROUTE_ITERATIONS       = 64
 export ECO_HOLD_MARGIN_PS     = 5
 # Each port other than the clocks gets a buffer of its own in the ECO stage.
 export PORT_BUFFER            = BUFx2_ASAP7_75t_L
-export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# The placer wants fillers of each threshold voltage in use (DPL-0050
+# without the SLVT ones).
+export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                                FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
+                                FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
