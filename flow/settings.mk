@@ -79,8 +79,10 @@ export HOLD_ROUNDS            = 5
 export ROUTE_ITERATIONS       = 64
 # Hold margin of the ECO on the routed, extracted database.
 export ECO_HOLD_MARGIN_PS     = 5
-# Each port other than the clocks gets a buffer of its own in the ECO stage.
-export PORT_BUFFER            = BUFx2_ASAP7_75t_L
+# With a cell named, each port other than the clocks gets a buffer of its
+# own in the ECO stage. Left empty: on the routed database that ECO made the
+# router take up every net again (run full_pass).
+export PORT_BUFFER            =
 # The placer wants fillers of each threshold voltage in use (DPL-0050
 # without the SLVT ones).
 export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
