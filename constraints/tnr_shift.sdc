@@ -48,7 +48,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set axil_clock [at_mean_arrival axil_clk]
 
-set core_inputs [get_ports {rst_n axil_rst_n pix_* ref_* scan_in[*]}]
+set core_inputs [get_ports {pix_* ref_* scan_in[*]}]
 set_input_delay {*}$core_clock -max 2000 $core_inputs
 set_input_delay {*}$core_clock -min 0    $core_inputs
 
@@ -63,3 +63,18 @@ set_input_delay {*}$axil_clock -min 0    $axil_inputs
 set axil_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready axil_rvalid axil_rdata[*] axil_rresp[*]}]
 set_output_delay {*}$axil_clock -max 2000 $axil_outputs
 set_output_delay {*}$axil_clock -min 0    $axil_outputs
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$axil_clock 0 [get_ports axil_rst_n]
+
+# With scan_mode high the reset ports bypass their synchronizers, and the
+# tester holds them inactive while it shifts, so they do not change within a
+# shift cycle. The paths from them are bounded to one shift period without
+# clock latency, and their hold checks are dropped, as for any asynchronous
+# input.
+set reset_ports [get_ports {rst_n axil_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports

@@ -26,12 +26,16 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# ASAP7 has one set of extraction rules, so one SPEF is read for each corner
-# (a SPEF read once reaches only the first corner).
-define_process_corner -ext_model_index 0 X
+# extract_parasitics drops the router's patches from the database in
+# memory, and without them the GDS broke V1 enclosure on M2 some 22,000
+# times (run full_pass). So the database is written first and extracted in
+# a child session (flow/extract.tcl); its SPEF is read for each corner (a
+# SPEF read once reaches only the first corner).
 proc extract_both {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
+  write_db $::build_dir/$name.odb
+  exec env EXTRACT_DB=$::build_dir/$name.odb EXTRACT_SPEF=$::build_dir/$name.spef \
+    openroad -no_init -no_splash -exit -threads $::env(ROUTE_THREADS) $::env(FLOW_DIR)/extract.tcl \
+    >& $::build_dir/logs/extract_$name.log
   foreach corner {slow fast} { read_spef -corner $corner $::build_dir/$name.spef }
 }
 extract_both eco_before

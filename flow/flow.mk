@@ -58,7 +58,7 @@ STAGE_INPUTS_global      = $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/scan
 STAGE_INPUTS_detail      = $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl flow/pictures.py flow/load.tcl $(FLOW_SDC)
 STAGE_INPUTS_cts         = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/backend.tcl flow/load.tcl $(FLOW_SDC)
 STAGE_INPUTS_route       = $(FLOW_BUILD)/cts.odb flow/route.tcl flow/backend.tcl flow/load.tcl $(FLOW_SDC)
-STAGE_INPUTS_eco         = $(FLOW_BUILD)/route.odb flow/eco.tcl flow/backend.tcl flow/load.tcl $(FLOW_SDC)
+STAGE_INPUTS_eco         = $(FLOW_BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/backend.tcl flow/load.tcl $(FLOW_SDC)
 STAGE_INPUTS_final       = $(FLOW_BUILD)/eco.odb flow/finish.tcl flow/backend.tcl flow/load.tcl flow/pictures.py \
                            flow/gds_check.py $(FLOW_SDC)
 

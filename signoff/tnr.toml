@@ -6,6 +6,11 @@ include = ["signoff/tnr.limits.toml", "signoff/tnr.power.toml"]
 design  = "design.json"
 patience = 4
 
+# axil_clk is clk divided by two in the SoC, its rising edges on alternate
+# clk rising edges (specification 4.1), so paths between the two clocks are
+# synchronous and fully timed, with no synchronizer between them.
+related_clocks = [["axil_clk", "clk"]]
+
 [files]
 synth = "build/flow/synth.v"
 odb   = "build/flow/final.odb"
@@ -79,3 +84,13 @@ reason = "scan flops, chains and lockup latches are inserted after synthesis by 
 what   = "latch"
 names  = ["scan_lockup_7"]
 reason = "lockup latch where a scan chain passes from clk flops to axil_clk flops, added by the flow's scan stitching"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only (interface specification, section 5); bit 0 would mark EXOKAY, which AXI4-Lite does not use"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words and byte-address bits 1:0 are ignored (interface specification, section 5)"
