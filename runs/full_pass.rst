@@ -163,3 +163,118 @@ ECO stage judges timing alone; with nothing failing it passed the routed
 database through with its fillers. The unbuffered ports stay open, and port
 buffers belong before the clock tree (``buffer_ports`` after global
 placement) in the next run.
+
+The ECO stage of commit ``adb58b1`` extracted in the session that wrote its
+database, which drops the router's patches, so the first GDS lacked them;
+commit ``f08a487`` extracts in a child session (``flow/extract.tcl``), and
+the ECO and final stages were run again on the same routed database.
+
+Final stage
+-----------
+
+``flow/finish.tcl`` wrote the final database, DEF, netlist, GDS (KLayout,
+the platform's layer map and cell GDS; the SRAMs stay empty cells) and SPEF.
+The flow's own GDS check counted 440,444 cell instances and 755,522 via
+instances, 703,418 of them technology vias. Timing in the flow's view
+(extracted): setup WNS +17.2 ps at the slow corner, hold WNS +2.9 ps at the
+fast corner, 82,553 cells, 12,473 um2 of cells, 60.4% utilization, 2.2%
+SLVT.
+
+.. image:: full_pass_layout.png
+
+The picture shows the cells (no wires or filler): SRAMs in grey along the
+south edge with their pin channels in yellow, clock and repair buffers in
+orange.
+
+First sign-off run
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on the layout with the ECO of commit
+``adb58b1`` (patches lost), all groups, both modes, SS, TT and FF, 36 minutes
+on 8 jobs:
+
+.. code-block:: text
+
+   PASS  size, design, bench, coverage, equiv, placement, grid, parasitics,
+         corners, power, gatesim, exceptions, constrained, clocks, sdc,
+         macros, ir, mutants, goals, lock
+   FAIL  structure    constant_output axil_bresp[0], axil_rresp[0];
+                      unread_input axil_araddr[1:0], axil_awaddr[1:0]
+   FAIL  crossings    179 axil_clk/clk crossings with no entry
+   FAIL  lvs          gds/wires: 15 database shapes missing from the GDS (M2)
+   FAIL  electrical   slew/func/SS, slew/shift/SS: 5 pins up to 0.3256 ns (0.32);
+                      port_buffers: 20 ports
+   FAIL  slack        hold/shift/SS -101.9 ps, TT -75.9 ps, FF -58.8 ps,
+                      all from axil_rst_n and rst_n
+   FAIL  drc          M2.S.6 63, M3.S.6 586, V1.M2.EN.2 22,017, V1.S.3 1
+   FAIL  rtl          outputs 1 of 64, registers 1,822 of 15,236, macros 56 of 418
+   FAIL  routing      Min_Area M2 22,213 and more; "no wire has a patch"
+   SIGNOFF FAIL tnr: 20 passed; failed: rtl, structure, crossings, routing,
+         drc, lvs, slack, electrical
+
+Figures of that run: setup slack +17.2 ps (SS, func), hold +2.75 ps (FF,
+func), IR drop 1.58% (11.1 mV), power 59.7 mW, clock-pin slew 44.7 ps, port
+skew 13.7 ps, clk mean arrival 391 ps at SS against 420 ps for ``axil_clk``,
+wire 388,954 um, 703,418 vias.
+
+Causes and changes:
+
+* ``structure``: both AXI4-Lite response bits 0 are constant (OKAY or SLVERR
+  only) and address bits 1:0 are ignored, as the interface specification
+  (section 5) states; listed under ``[[allow]]`` with that reason.
+* ``crossings``: ``axil_clk`` is ``clk`` divided by two with a fixed phase
+  (specification 4.1); declared with ``related_clocks``.
+* ``slack`` in shift mode: the shift SDC timed both reset ports as
+  synchronous ``clk`` inputs. They are asynchronous inputs that the tester
+  holds while shifting; they now get a one-period bound without hold check,
+  as in func mode.
+* ``routing``, ``drc``, ``lvs``: the routed database lost the router's
+  patches when the ECO stage extracted in its own session (see above).
+
+A separate run, ``signoff run --only structure,crossings,slack`` on the same
+layout with these changes, passed all three (structure 7 of 7, crossings 4
+of 4, slack 36 of 36).
+
+Second sign-off run
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` with commit ``f08a487`` (the ECO and
+final stages run again on the same routed database), all groups, both modes,
+SS, TT and FF, 38 minutes on 8 jobs:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, coverage, placement, equiv,
+         grid, crossings, lvs (7 of 7), parasitics, slack (36 of 36), corners,
+         power, exceptions, constrained, clocks, sdc, ir, routing (5 of 5),
+         gatesim (16 of 16), macros, drc (3 of 3), mutants, goals
+   FAIL  electrical   slew/func/SS, slew/shift/SS: 5 pins up to 0.3256 ns (0.32);
+                      port_buffers: 20 ports meet logic with no buffer
+   FAIL  rtl          outputs: axil_awready; registers: 1,822 of 15,236;
+                      macros: 56 of 418 SRAM inputs
+   N/A   frozen, antenna (no antenna rules in the kit), rebuilt, levels,
+         faults, record (figures written to runs/signoff.csv)
+   SIGNOFF FAIL tnr (not signed off): 26 passed; failed: rtl, electrical
+   figures: setup_slack_ns=0.017162 hold_slack_ns=0.00275 power_mw=59.66
+            wire_length_um=3.8895e+05 cell_area_um2=12473 exceptions=8
+
+The DRC deck ran on 58 of the die's 288 windows (the tool's sample); 26,152
+markers there lie in 15 rules that the kit's stock blocks break too, which
+the tool does not judge. Both remaining failures are listed in
+``signoff/pending``. The pending list was rewritten while this run was
+starting, so the run's verdict is FAIL rather than OPEN; a separate
+``--only electrical`` run was started to confirm that the rows match.
+
+Open after this run
+-------------------
+
+* ``electrical``: 20 ports without a buffer of their own, and five pins at
+  most 1.8% over the slew limit at SS. Port buffers go in after global
+  placement in the next run, and slew repair joins the ECO stage.
+* ``rtl``: the proof of the final netlist against the RTL finds differences
+  at one output, 1,822 registers and 56 SRAM inputs, while the
+  equivalence of the final to the synthesized netlist holds and the bench
+  passes on both netlists from random starts (``gatesim``). 415 registers
+  of the RTL have no partner in the netlist, so the register matching after
+  synthesis merged equal registers is the first suspect; not analysed yet.
+* Own check ``clock_tree`` fails (figures in ``signoff/pending``).

@@ -64,3 +64,13 @@ macros, fill and taps.
      - 0
      - not finished
      - 12,550
+   * - ``full_pass``: clock trees, routing, ECO, GDS, full sign-off
+     - ``f08a487`` (flow); see record
+     - GDS and two whole sign-off runs (SIGNOFF FAIL; see record)
+     - 82,553
+     - 17.2
+     - 0.0
+     - 2.75
+     - 0
+     - 0 router markers; deck results in the record
+     - 12,473

@@ -5,9 +5,9 @@ tnr,cell_area_um2,12473.2
 tnr,core_area_um2,27207.4
 tnr,die_area_um2,28742.4
 tnr,excepted_endpoints,1424
-tnr,exceptions,6
-tnr,hold_slack_ns,-0.101858
-tnr,max_delays_ns,0.889
+tnr,exceptions,8
+tnr,hold_slack_ns,0.00275
+tnr,max_delays_ns,10.889
 tnr,period_ns,0.889
 tnr,power_mw,59.6601
 tnr,setup_slack_ns,0.017162

@@ -9,53 +9,63 @@ reference by a gain from its local difference energy and a noise-variance
 table. Five 256x64 SRAMs hold the line buffers and one 256x32 SRAM holds the
 table. The specification is in `doc/` (reStructuredText).
 
-![placed layout](runs/place_layout.png)
+![routed layout, cells only](runs/full_pass_layout.png)
 
 ## Targets and results
 
-The figures below come from the commits and runs named in the last column.
-Setup and hold at placement are before clock tree synthesis (ideal clocks,
-wires estimated from placement), so they are not sign-off figures. The SRAMs
-have typical-only Liberty views, so every timing figure that crosses an SRAM
-pin is an estimate.
+The figures below come from the runs named in the last column. Sign-off
+figures are from `signoff run signoff/tnr.toml` (the machine's `signoff`,
+version 1.6d) on the layout of the run `full_pass` (flow of commit
+`f08a487`): SS, TT and FF, both modes, parasitics extracted from the routed
+layout, 5% derate. The SRAMs have typical-only Liberty views and no layout,
+so every timing figure that crosses an SRAM pin, and the power and IR-drop
+figures, are estimates.
 
 | Target (specification) | Value | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps | setup WNS -0.3 ps after placement; -2.5 ps (TNS -8.0 ps) after global routing and repair (estimates) | runs `place_r4` (commit `045c2bb`), `cts_route` (commit `84b0bef`) |
-| AXI4-Lite clock | 1778 ps, clk / 2 | in the same timing run, no failing path | run `place_r4` |
-| hold at FF | 8 ps uncertainty | WNS -0.2 ps after placement; +2.6 ps after global routing and repair (estimates) | runs `place_r4`, `cts_route` |
-| clock trees | skew within 30 ps at typical, trees balanced | clk skew 55.3 ps at typical (check fails), axil_clk 5.6 ps; mean insertion delays 0.5 ps apart | own check `clock_tree` on the CTS database, commit `84b0bef` |
-| throughput | at least 1.0 pixel a cycle | 1.0000 over whole block rows | bench `test=workload`, commit `f920cb4` |
-| latency, current-buffer read to registered output | at most 25 cycles, fixed | at most 23 cycles by the schedule; port latency 56 cycles, constant in every checked row | `doc/schedule.rst`; bench, commit `f920cb4` |
-| size | about 50,000 cells | 64,039 after synthesis, 65,321 placed, at `SEARCH_RANGE` 4 | runs `size`, `place_r4` |
-| SLVT share | at most 28% | 1.6% placed, 2.2% after global routing | run `place_r4`, own check `slvt_share`; run `cts_route` |
-| outline | 2:1, 54% utilization | 239.76 x 119.88 um, 54.3% | run `place_r4` |
-| scan | 8 balanced chains, 100 MHz shift | 8 chains of 1,938 or 1,939 flops, one lockup latch; every chain shifts a pattern through with both clocks at 100 MHz | run `place_r4`; own check `scan_shift` on the placed netlist |
+| core clock at SS, 0.63 V, 100 C | 889 ps | setup slack +17.2 ps at SS (+228 ps TT, +276 ps FF), func mode | sign-off, run `full_pass` |
+| AXI4-Lite clock | 1778 ps, clk / 2 | inside the same setup figure; paths between the clocks timed as related | sign-off, run `full_pass` |
+| hold at FF | 8 ps uncertainty | func +2.75 ps FF, +9.4 ps TT, +19.5 ps SS; shift mode passes at every corner | sign-off, run `full_pass` |
+| clock trees | port registers near the mean; own target: skew within 30 ps at typical, trees balanced | sign-off `clocks` passes (port skew 13.7 ps, clock-pin slew 44.7 ps); clk and axil_clk means 29 ps apart at SS, 21 ps at TT; own check fails (58.6 ps skew at typical, see Status) | sign-off and own check `clock_tree`, run `full_pass` |
+| throughput | at least 1.0 pixel a cycle | 1.0000 over whole block rows | sign-off `bench`, goal `bench_pixels_per_cycle` |
+| latency, current-buffer read to registered output | at most 25 cycles, fixed | 23 cycles; port latency 56 cycles, constant in every checked row | own check `port_latency`; sign-off `bench` |
+| size | about 50,000 cells | 64,033 after synthesis (sign-off `size` passes, limit 100,000); 82,553 routed, 60.4% utilization | sign-off, run `full_pass` |
+| SLVT share | at most 28% | 2.2% of the routed cells | own check `slvt_share`, run `full_pass` |
+| outline (frozen) | 2:1, 54% utilization at the floorplan | 239.76 x 119.88 um, core 235.44 x 115.56 um, 54.3% | run `place_r4`; specification 8.2 |
+| scan | 8 balanced chains, 100 MHz shift | 8 chains of 1,938 or 1,939 flops (15,508 shifted), one lockup latch; every chain shifts with both clocks at 100 MHz on the final netlist | own check `scan_shift`, run `full_pass` |
 | no unknown control output after reset | four-state simulation | 10 control outputs known in every cycle from cycle 4 after reset | own check `xprop` on the synthesized netlist |
-| fanout | at most 24 loads | no violation in the placed netlist's report; sign-off check not run yet | run `place_r4` |
-| signal layers | M1 to M7 | global routing on M2 to M7, no overflow; detailed routing not finished | run `cts_route` |
-| static IR drop | at most 3% a rail | not run yet | |
-| bench, coverage, mutants | pass; 90% of lines and branches; 85% of 30 and 70% of 20 control mutants | bench 8 of 8; lines 99.0%, branches 97.9%; mutants 90% and 100%, the 3 survivors shown unobservable in `doc/verification.rst` | `signoff --only bench,mutants` in CI at `84b0bef`; `--only coverage,mutants` at `5ec2d16` |
-| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,614 s (model self-test, function sign-off with mutants, flow through global placement with the floorplan check, early sign-off) | `bash .ci/run` at commit `84b0bef` |
+| fanout | at most 24 loads | no violation (sign-off `electrical`, fanout items) | sign-off, run `full_pass` |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, no antenna violation | run `full_pass` |
+| static IR drop | at most 3% a rail | 1.58% (11.1 mV), 132 VDD and 110 VSS feed points from the M8 straps (estimate: SRAM powers of the limits) | sign-off `ir`, run `full_pass` |
+| power | not a target | 59.7 mW on the workload at 889 ps (estimate) | sign-off `power`, run `full_pass` |
+| bench, coverage, mutants | pass; 90% of lines and branches; 85% of 30 and 70% of 20 control mutants | bench 8 of 8; lines 99.0%, branches 97.9%; mutants 90% and 100%; gate-level bench on both netlists passes | sign-off, run `full_pass` |
+| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,903 s (model self-test, `make test` with coverage, flow through global placement with the floorplan check, early sign-off) | `bash .ci/run` at commit `f08a487` |
 
 ## Status
 
-Closed: the specification, interface and schedule; the bit-exact reference
-model and its cases; the full-size RTL at `SEARCH_RANGE` 4 (set from the first
-synthesis count, see `runs/size.rst`); the self-checking bench with eight runs,
-all passing; coverage and mutants above their bars, with every survivor
-answered; constraints of both modes; the flow through detailed placement on
-the designed floorplan, with placed timing within 0.3 ps of the period; CI
-through global placement with the floorplan check and the early sign-off; the
-project's own checks (scan shift, four-state reset, clock trees, SLVT share,
-port latency), each seen to fail on a bad input.
+RTL freeze is declared (specification 9), with the frozen outline of
+specification 8.2; coverage is part of the test command from freeze on.
 
-Open: detailed routing, GDS and the full sign-off run at level `tnr` have not
-completed (the last run reached global routing with no overflow, see
-`runs/cts_route.rst`); the clk tree's skew (55.3 ps at typical against 30 ps);
-RTL freeze and the frozen outline. Both misses stand in `signoff/pending` with
-their figures and causes. The block is not signed off. The design is
-flat, so there is one sign-off level and no flat timing across a hierarchy.
+Closed: the specification, interface and schedule; the bit-exact reference
+model and its cases; the full-size RTL at `SEARCH_RANGE` 4; the bench with
+eight runs, coverage and mutants above their bars; constraints of both modes;
+the flow from synthesis to GDS under `make`, with a saved database after each
+stage; clock trees with the gated branches balanced to the free tree and
+`axil_clk` balanced to `clk`; detailed routing with no marker; func-mode setup
+and hold at SS, TT and FF; IR drop; the project's own checks for scan shift,
+four-state reset, SLVT share and port latency on the final netlist.
+
+The last whole sign-off run (`make signoff`, commit `f08a487`, run
+`full_pass`) ended SIGNOFF FAIL with 26 groups passed, among them drc, lvs,
+routing, slack in both modes at SS, TT and FF, clocks, crossings, gatesim,
+equiv and ir; `electrical` and `rtl` failed.
+
+Open (each in `signoff/pending` with its figure and cause): unbuffered ports
+(sign-off `electrical`); five pins 1.8% over the slew limit at SS; the
+`rtl` proof, which finds differences that the equivalence check and the
+gate-level bench do not; the own `clock_tree` check, whose figures disagree
+with sign-off's. The block is not signed off. The design is flat, so there is
+one sign-off level and no flat timing across a hierarchy.
 
 ## Layout of the repository
 
@@ -90,8 +100,8 @@ a sign-off.
 | `make sim CASE=name` | build the bench with Verilator (assertions on) and run one case or `all` |
 | `make synth`, `make floorplan`, `make place` | flow stages, each with its checkpoint in `build/flow/` |
 | `make ci-flow` | synthesis through global placement with the flow's checks and the floorplan check |
-| `make cts`, `make route`, `make final` | clock trees, routing, and the final database, GDS and SPEF |
-| `make signoff` | everything to GDS, then `signoff run signoff/tnr.toml` and `make own-checks` |
+| `make cts`, `make route`, `make eco`, `make final` | clock trees, routing, the timing ECO with filler, and the final database, GDS and SPEF |
+| `make signoff` | everything to GDS, then `signoff run signoff/tnr.toml` and `make own-checks` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each on its bad input |
 | `bash .ci/run` | continuous integration |
 
