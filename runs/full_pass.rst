@@ -278,3 +278,12 @@ Open after this run
   of the RTL have no partner in the netlist, so the register matching after
   synthesis merged equal registers is the first suspect; not analysed yet.
 * Own check ``clock_tree`` fails (figures in ``signoff/pending``).
+
+The project's own checks that ``make signoff`` runs after sign-off gave the
+same verdicts after both runs: ``scan_shift`` PASS (8 chains, 15,508 flops,
+64 bits out of each after its length, both clocks at 100 MHz, final
+netlist), ``xprop`` PASS (10 control outputs known in all 204 cycles from
+cycle 4), ``slvt_share`` PASS (2.2%), ``port_latency`` PASS (56 cycles,
+read to output 23), ``clock_tree`` FAIL (clk 206.5 to 265.1 ps at typical,
+58.6 ps; clk and ``axil_clk`` means 66.5 ps apart at typical and 89.0 ps at
+slow, against sign-off's 29 ps at SS on the same layout).
