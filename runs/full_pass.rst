@@ -262,8 +262,10 @@ The DRC deck ran on 58 of the die's 288 windows (the tool's sample); 26,152
 markers there lie in 15 rules that the kit's stock blocks break too, which
 the tool does not judge. Both remaining failures are listed in
 ``signoff/pending``. The pending list was rewritten while this run was
-starting, so the run's verdict is FAIL rather than OPEN; a separate
-``--only electrical`` run was started to confirm that the rows match.
+starting, so the run's verdict is FAIL rather than OPEN. A separate
+``signoff run --only electrical`` on the same layout with the new list gave
+OPEN for all three electrical items; the ``rtl`` rows have not been
+confirmed by a run of their own (the check takes 38 minutes).
 
 Open after this run
 -------------------

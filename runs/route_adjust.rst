@@ -10,6 +10,10 @@ Two short experiments on the clock-tree database of the run ``cts_route``
 detailed route. They set the routing adjustments of commit ``cb9ceb3`` and
 the clock-tree changes that followed it.
 
+No picture belongs to this record: the experiments moved no cell, so the
+placement is the one drawn in ``cts_route_layout.png`` (run ``cts_route``),
+and the layout of the clock-tree change is drawn in ``full_pass_layout.png``.
+
 Global-route layer adjustments
 ------------------------------
 

@@ -27,19 +27,19 @@ figures, are estimates.
 | AXI4-Lite clock | 1778 ps, clk / 2 | inside the same setup figure; paths between the clocks timed as related | sign-off, run `full_pass` |
 | hold at FF | 8 ps uncertainty | func +2.75 ps FF, +9.4 ps TT, +19.5 ps SS; shift mode passes at every corner | sign-off, run `full_pass` |
 | clock trees | port registers near the mean; own target: skew within 30 ps at typical, trees balanced | sign-off `clocks` passes (port skew 13.7 ps, clock-pin slew 44.7 ps); clk and axil_clk means 29 ps apart at SS, 21 ps at TT; own check fails (58.6 ps skew at typical, see Status) | sign-off and own check `clock_tree`, run `full_pass` |
-| throughput | at least 1.0 pixel a cycle | 1.0000 over whole block rows | sign-off `bench`, goal `bench_pixels_per_cycle` |
-| latency, current-buffer read to registered output | at most 25 cycles, fixed | 23 cycles; port latency 56 cycles, constant in every checked row | own check `port_latency`; sign-off `bench` |
+| throughput | at least 1.0 pixel a cycle | 1.0000 over whole block rows | sign-off `bench`, goal `bench_pixels_per_cycle`, run `full_pass` (commit `f08a487`) |
+| latency, current-buffer read to registered output | at most 25 cycles, fixed | 23 cycles; port latency 56 cycles, constant in every checked row | own check `port_latency` and sign-off `bench`, run `full_pass` (commit `f08a487`) |
 | size | about 50,000 cells | 64,033 after synthesis (sign-off `size` passes, limit 100,000); 82,553 routed, 60.4% utilization | sign-off, run `full_pass` |
-| SLVT share | at most 28% | 2.2% of the routed cells | own check `slvt_share`, run `full_pass` |
+| SLVT share | at most 28% | 2.2% of the routed cells | own check `slvt_share`, run `full_pass` (commit `f08a487`) |
 | outline (frozen) | 2:1, 54% utilization at the floorplan | 239.76 x 119.88 um, core 235.44 x 115.56 um, 54.3% | run `place_r4`; specification 8.2 |
 | scan | 8 balanced chains, 100 MHz shift | 8 chains of 1,938 or 1,939 flops (15,508 shifted), one lockup latch; every chain shifts with both clocks at 100 MHz on the final netlist | own check `scan_shift`, run `full_pass` |
-| no unknown control output after reset | four-state simulation | 10 control outputs known in every cycle from cycle 4 after reset | own check `xprop` on the synthesized netlist |
+| no unknown control output after reset | four-state simulation | 10 control outputs known in every cycle from cycle 4 after reset | own check `xprop` on the synthesized netlist, run `full_pass` |
 | fanout | at most 24 loads | no violation (sign-off `electrical`, fanout items) | sign-off, run `full_pass` |
 | signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, no antenna violation | run `full_pass` |
 | static IR drop | at most 3% a rail | 1.58% (11.1 mV), 132 VDD and 110 VSS feed points from the M8 straps (estimate: SRAM powers of the limits) | sign-off `ir`, run `full_pass` |
 | power | not a target | 59.7 mW on the workload at 889 ps (estimate) | sign-off `power`, run `full_pass` |
 | bench, coverage, mutants | pass; 90% of lines and branches; 85% of 30 and 70% of 20 control mutants | bench 8 of 8; lines 99.0%, branches 97.9%; mutants 90% and 100%; gate-level bench on both netlists passes | sign-off, run `full_pass` |
-| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,903 s (model self-test, `make test` with coverage, flow through global placement with the floorplan check, early sign-off) | `bash .ci/run` at commit `f08a487` |
+| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,903 s (model self-test, `make test` with coverage, flow through global placement with the floorplan check, early sign-off); its two sign-off steps (`make test`, `make ci-early`) passed again with the pending list of commit `1b97a82` | `bash .ci/run` at commit `f08a487` |
 
 ## Status
 
@@ -64,7 +64,12 @@ Open (each in `signoff/pending` with its figure and cause): unbuffered ports
 (sign-off `electrical`); five pins 1.8% over the slew limit at SS; the
 `rtl` proof, which finds differences that the equivalence check and the
 gate-level bench do not; the own `clock_tree` check, whose figures disagree
-with sign-off's. The block is not signed off. The design is flat, so there is
+with sign-off's. The pending list was rewritten after the last run had
+started, so that run's verdict reads FAIL rather than OPEN. The route
+stage's database of that run was taken over from the saved routed database
+after its filler step moved to the ECO stage (see `runs/full_pass.rst`), and
+a whole `make signoff` from an empty build folder has not been run yet. The
+block is not signed off. The design is flat, so there is
 one sign-off level and no flat timing across a hierarchy.
 
 ## Layout of the repository
