@@ -27,6 +27,35 @@ estimate_parasitics -global_routing
 write_timing_summary $report_dir/route_global_timing.txt "global route, before repair"
 
 # ----------------------------------------------------------------------------
+# Hold margin of input ports
+# ----------------------------------------------------------------------------
+# Input budgets count from the registers' mean clock arrival, so an input
+# whose capturing register is clocked late keeps only what its short path
+# adds. Global-route parasitics put such paths' wires slower than extraction
+# did: in run rebuild, scan_in[0] to the first flop of chain 0 had +6.2 ps of
+# hold at global route and -14.6 ps once extracted, at the fast corner (the
+# port buffer and the wire to the flop were 17 ps slower in the estimate,
+# and the flop's clock 4 ps later against the mean). This
+# lowers the minimum input delay of every input other than the clocks and
+# resets by margin_ps, for a hold repair of the flow's own; the constraints
+# are read again afterwards (read_tree_constraints). scan_en and scan_mode
+# are left out: sign-off holds both by case analysis in either mode, and
+# scan_en alone reaches every scan flop. Inputs named axil_* are budgeted
+# against axil_clk, all others against clk, as in the SDC.
+proc lower_input_hold_budgets {margin_ps} {
+  set core {}
+  set axil {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk axil_clk rst_n axil_rst_n scan_en scan_mode}} continue
+    if {[string match axil_* $name]} { lappend axil $port } else { lappend core $port }
+  }
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin_ps}] $core
+  set_input_delay {*}[at_mean_arrival axil_clk] -min [expr {-$margin_ps}] $axil
+  return [expr {[llength $core] + [llength $axil]}]
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair at global route
 # ----------------------------------------------------------------------------
 # Global-route parasitics replace the placement estimate, so slew,
@@ -44,6 +73,19 @@ for {set round 0} {$round < $::env(HOLD_ROUNDS)} {incr round} {
   puts [format "route: hold round %d, hold TNS %.1f ps" $round [sta::time_sta_ui $after]]
   if {$after == 0.0 || $after <= $before} break
 }
+# Paths from inputs get PORT_HOLD_MARGIN_PS more (see
+# lower_input_hold_budgets above), then the constraints are read again.
+set buffers_before [llength [get_cells -quiet hold*]]
+set lowered [lower_input_hold_budgets $::env(PORT_HOLD_MARGIN_PS)]
+for {set round 0} {$round < $::env(HOLD_ROUNDS)} {incr round} {
+  set before [sta::total_negative_slack_cmd min]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  set after [sta::total_negative_slack_cmd min]
+  puts [format "route: input hold round %d, hold TNS %.1f ps with input budgets %d ps lower" $round [sta::time_sta_ui $after] $::env(PORT_HOLD_MARGIN_PS)]
+  if {$after == 0.0 || $after <= $before} break
+}
+read_tree_constraints
+puts "route: [expr {[llength [get_cells -quiet hold*]] - $buffers_before}] hold buffers for $lowered inputs at $::env(PORT_HOLD_MARGIN_PS) ps more margin"
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 check_placement -verbose

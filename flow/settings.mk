@@ -78,11 +78,20 @@ export ROUTE_TIMEOUT_S        = 14400
 export HOLD_ROUNDS            = 5
 export ROUTE_ITERATIONS       = 64
 # 1: what flavour swaps leave failing is repaired with new cells and routed
-# again. 0: the ECO stage stops after the swaps. In run rebuild the routed
-# repair of one hold path (6 buffers, 12 nets) made the router take up the
-# whole die again (597 markers at 90% of its first pass after 35 minutes), so
-# it is off until that is understood.
+# again. 0: the ECO stage stops after the swaps. The router, started in a
+# session of its own on the routed database, passes over the whole die even
+# when only a few nets lack wires, and does not converge there: on the
+# routed database of run rebuild, a repair of one hold path (6 buffers, 12
+# nets) left 727 markers after the first pass (31 minutes), 700 after the
+# second (26 minutes) and 699 halfway through the third, where the first
+# routing had gone from 13,653 to 953 to 468. It was stopped (run
+# rebuild, ECO trial). Hold margin for input paths is given at global route
+# instead (PORT_HOLD_MARGIN_PS).
 export ECO_ROUTE              = 0
+# Extra hold margin of paths from inputs at global route, on top of
+# HOLD_MARGIN_PS (flow/route.tcl, lower_input_hold_budgets). Global
+# route put one scan_in path 21 ps better than extraction (run rebuild).
+export PORT_HOLD_MARGIN_PS    = 20
 # Hold margin of the ECO on the routed, extracted database.
 export ECO_HOLD_MARGIN_PS     = 5
 # Each port other than the clocks gets a buffer of this cell at placement.
