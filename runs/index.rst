@@ -84,3 +84,13 @@ macros, fill and taps.
      - 0
      - 0 router markers; drc 3 of 3, lvs 7 of 7
      - 12,454
+   * - ``port_hold``: input hold margin at global route, whole flow from an empty build folder, full sign-off
+     - ``ef940d7``
+     - GDS, hand-off views and whole sign-off runs (see record)
+     - 82,224
+     - 11.4
+     - 0.0
+     - 2.4
+     - 0
+     - 0 router markers; drc 3 of 3, lvs 7 of 7
+     - 12,462

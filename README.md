@@ -9,81 +9,76 @@ reference by a gain from its local difference energy and a noise-variance
 table. Five 256x64 SRAMs hold the line buffers and one 256x32 SRAM holds the
 table. The specification is in `doc/` (reStructuredText).
 
-![routed layout, cells only](runs/rebuild_layout.png)
+![routed layout, cells only](runs/port_hold_layout.png)
 
 ## Targets and results
 
-The figures below come from the run `rebuild` (`runs/rebuild.rst`): the
-whole flow from an empty build folder and `make signoff SIGNOFF_ARGS=--record`,
-with the flow of commit `62f9d09` for the ECO and later stages (the earlier
-stages' scripts are unchanged since commit `7eeda38`). Sign-off figures are
-from `signoff run signoff/tnr.toml` (the machine's `signoff`, version 1.6d):
-SS, TT and FF, both modes, parasitics extracted from the routed layout, 5%
-derate. The SRAMs have typical-only Liberty views and no layout, so every
-timing figure that crosses an SRAM pin, and the power and IR-drop figures,
-are estimates.
+The figures below come from the run `port_hold` (`runs/port_hold.rst`): the
+whole flow of commit `ef940d7` from an empty build folder with
+`make signoff SIGNOFF_ARGS=--record`, then the sign-off step again on the same
+layout with the pending list that this run left (the hold rows that no
+longer fail removed). Sign-off figures are from `signoff run signoff/tnr.toml`
+(the machine's `signoff`, version 1.6d): SS, TT and FF, both modes,
+parasitics extracted from the routed layout, 5% derate. The SRAMs have
+typical-only Liberty views and no layout, so every timing figure that
+crosses an SRAM pin, and the power and IR-drop figures, are estimates.
 
 | Target (specification) | Value | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps | setup slack +10.6 ps at SS (+239 ps TT, +286 ps FF), func mode; shift mode passes | sign-off, run `rebuild` |
-| AXI4-Lite clock | 1778 ps, clk / 2 | inside the same setup figure; paths between the clocks timed as related | sign-off, run `rebuild` |
-| hold | 8 ps uncertainty | **missed at one endpoint**: `scan_in[0]` to the first flop of chain 0, -2.7 ps SS, -5.5 ps TT, -7.7 ps FF, in both modes; every other of 31,539 endpoints passes | sign-off, run `rebuild` |
-| clock trees | port registers near the mean; own target: skew within 30 ps at typical, trees balanced | sign-off `clocks` passes (port skew 20.9 ps at SS against 44.5 ps, clock-pin slew 41.7 ps); own check: see Status | sign-off and own check `clock_tree`, run `rebuild` |
-| throughput | at least 1.0 pixel a cycle | 1.0000 over whole block rows | sign-off `bench`, goal `bench_pixels_per_cycle`, run `rebuild` |
-| latency, current-buffer read to registered output | at most 25 cycles, fixed | 23 cycles; port latency 56 cycles, constant in every checked row | own check `port_latency` and sign-off `bench`, run `rebuild` |
-| size | about 50,000 cells | 63,812 after synthesis (sign-off `size` passes, limit 100,000); 82,109 routed, 60.3% utilization | sign-off, run `rebuild` |
-| SLVT share | at most 28% | 3.2% of the routed cells | flow report and own check `slvt_share`, run `rebuild` |
+| core clock at SS, 0.63 V, 100 C | 889 ps | setup slack +11.4 ps at SS (+235 ps TT, +279 ps FF), func mode; shift mode passes | sign-off, run `port_hold` |
+| AXI4-Lite clock | 1778 ps, clk / 2 | inside the same setup figure; paths between the clocks timed as related | sign-off, run `port_hold` |
+| hold | 8 ps uncertainty | met at every endpoint in both modes: +20.6 ps SS, +12.3 ps TT, +2.4 ps FF (the FF figure at an SRAM data input: estimate) | sign-off, run `port_hold` |
+| clock trees | port registers near the mean; own target: skew within 30 ps at typical, trees balanced | sign-off `clocks` passes (port skew 23.8 ps at SS against 44.5 ps, clock-pin slew 39.6 ps); own check: see Status | sign-off and own check `clock_tree`, run `port_hold` |
+| throughput | at least 1.0 pixel a cycle | 1.0000 over whole block rows | sign-off `bench`, goal `bench_pixels_per_cycle`, run `port_hold` |
+| latency, current-buffer read to registered output | at most 25 cycles, fixed | 23 cycles; port latency 56 cycles, constant in every checked row | own check `port_latency` and sign-off `bench`, run `port_hold` |
+| size | about 50,000 cells | 63,812 after synthesis (sign-off `size` passes, limit 100,000); 82,224 routed, 60.4% utilization | sign-off, run `port_hold` |
+| SLVT share | at most 28% | 3.2% of the routed cells | flow report and own check `slvt_share`, run `port_hold` |
 | outline (frozen) | 2:1, 54% utilization at the floorplan | 239.76 x 119.88 um, core 235.44 x 115.56 um, 54.3% | run `place_r4`; specification 8.2 |
-| scan | 8 balanced chains, 100 MHz shift | 8 chains, 15,501 flops, one lockup latch; every chain shifts with both clocks at 100 MHz on the final netlist | own check `scan_shift`, run `rebuild` |
-| no unknown control output after reset | four-state simulation | 10 control outputs known in every cycle from cycle 4 after reset | own check `xprop` on the synthesized netlist, run `rebuild` |
-| fanout | at most 24 loads | no violation (sign-off `electrical`, fanout items) | sign-off, run `rebuild` |
-| ports | a buffer or pad at every port | every port but the clocks has a `BUFx2` of its own (sign-off `electrical` passes, 22 of 22 items with the slew limit) | sign-off, run `rebuild` |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, no antenna violation | run `rebuild` |
-| static IR drop | at most 3% a rail | 1.58% VSS, 1.53% VDD (11.1 mV) from the M8 straps' feed points (estimate: SRAM powers of the limits) | sign-off `ir`, run `rebuild` |
-| power | not a target | 59.7 mW on the workload at 889 ps (estimate) | sign-off `power`, run `rebuild` |
-| netlist against RTL | proof | `rtl` proves the final netlist against the RTL (279 of 47,463 points on random cycles, as the check allows); `equiv` proves it against the synthesized netlist | sign-off, run `rebuild` |
-| bench, coverage, mutants | pass; 90% of lines and branches; 85% of 30 and 70% of 20 control mutants | bench 12 of 12 items; lines 99.0%, branches 97.9%; mutants 90% and 100%; gate-level bench on both netlists passes | sign-off, run `rebuild` |
-| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,308 s at commit `15d86b9` (model self-test, `make test` with coverage, flow through global placement with the floorplan check, early sign-off); later commits change documents, run records and `signoff/pending` only | `bash .ci/run` |
+| scan | 8 balanced chains, 100 MHz shift | 8 chains, 15,501 flops, one lockup latch; every chain shifts with both clocks at 100 MHz on the final netlist | own check `scan_shift`, run `port_hold` |
+| no unknown control output after reset | four-state simulation | 10 control outputs known in every cycle from cycle 4 after reset | own check `xprop` on the synthesized netlist, run `port_hold` |
+| fanout | at most 24 loads | no violation (sign-off `electrical`, fanout items) | sign-off, run `port_hold` |
+| ports | a buffer or pad at every port | every port but the clocks has a `BUFx2` of its own (sign-off `electrical` passes, 19 of 19 items) | sign-off, run `port_hold` |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, no antenna violation | run `port_hold` |
+| static IR drop | at most 3% a rail | 1.58% VSS, 1.53% VDD (10.7 mV) from the M8 straps' feed points (estimate: SRAM powers of the limits) | sign-off `ir`, run `port_hold` |
+| power | not a target | 59.7 mW on the workload at 889 ps (estimate) | sign-off `power`, run `port_hold` |
+| netlist against RTL | proof | `rtl` proves the final netlist against the RTL (279 of 47,463 points on random cycles, as the check allows); `equiv` proves it against the synthesized netlist | sign-off, run `port_hold` |
+| bench, coverage, mutants | pass; 90% of lines and branches; 85% of 30 and 70% of 20 control mutants | bench 12 of 12 items; lines 99.0%, branches 97.9%; mutants 90% and 100%; gate-level bench on both netlists passes | sign-off, run `port_hold` |
+| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,303 s at commit `ef940d7` (model self-test, `make test` with coverage, flow through global placement with the floorplan check, early sign-off); later commits change documents, run records, `signoff/pending` and `runs/signoff.csv` only | `bash .ci/run` |
 
 ## Status
 
 RTL freeze is declared (specification 9), with the frozen outline of
 specification 8.2; coverage is part of the test command from freeze on.
 
-Closed (run `rebuild`, commits `437bc16` to `62f9d09` for the flow): the
-specification, interface and schedule; the bit-exact reference model and its
-cases; the full-size RTL at `SEARCH_RANGE` 4; the bench with coverage and
-mutants above their bars; constraints of both modes; the flow from synthesis
-to GDS and hand-off views under `make`, from an empty build folder, with a
-saved database after each stage; synthesis that keeps the RTL's register
-names (sign-off `rtl` proof passes); a buffer at every port and slew within
-its limit (sign-off `electrical` passes); clock trees balanced between the
-gated groups, the free tree and `axil_clk` (sign-off `clocks` passes);
-detailed routing with no marker, drc and lvs; setup in both modes at SS, TT
-and FF; IR drop; the own checks for scan shift, four-state reset, SLVT share
-and port latency.
+Signed off: run `port_hold` (commit `ef940d7`, the whole flow from an empty
+build folder) gives SIGNOFF PASS at level `tnr`, 28 groups passed, both
+modes, SS, TT and FF (`runs/port_hold.rst`). The first sign-off run of
+`make signoff` failed only on the six stale pending rows of the hold miss of
+run `rebuild`, which no longer failed; with those rows removed, the same
+sign-off command on the same layout passed.
 
-The last whole sign-off run (run `rebuild`, from an empty build folder) ended
-SIGNOFF FAIL with 25 groups passed, among them rtl, equiv, gatesim, drc,
-lvs, routing, clocks, crossings, ir, electrical and setup in both modes at
-SS, TT and FF. The block is not signed off.
+Closed: the specification, interface and schedule; the bit-exact reference
+model and its cases; the full-size RTL at `SEARCH_RANGE` 4; the bench with
+coverage and mutants above their bars; constraints of both modes; the flow
+from synthesis to GDS and hand-off views under `make`, from an empty build
+folder, with a saved database after each stage; synthesis that keeps the
+RTL's register names; a buffer at every port; clock trees balanced between
+the gated groups, the free tree and `axil_clk`; detailed routing with no
+marker, drc and lvs; setup and hold in both modes at SS, TT and FF (the
+input paths get 20 ps more hold margin at global route, which closed the
+`scan_in[0]` miss of run `rebuild`); IR drop; the own checks for scan shift,
+four-state reset, SLVT share and port latency.
 
-Open (each in `signoff/pending` with its figure and cause):
+Open (in `signoff/pending`):
 
-* hold at one endpoint, `scan_in[0]` through its port buffer to
-  `u_blend.u_divider_luma.remainder[1][15]_reg/SI`: -7.7 ps at FF in both
-  modes. The ECO stage's flavour swap of the port buffer did not close it,
-  and the routed ECO is switched off (`ECO_ROUTE = 0`) because its detailed
-  route took up the whole die again. The same run's `electrical` and `rtl`
-  groups failed only on their stale pending rows (nothing failed under
-  them), which are now removed; a run of `slack`, `electrical` and `rtl`
-  alone with the new list gave OPEN, PASS and PASS.
-* own check `clock_tree` (see `signoff/pending`).
+* own check `clock_tree`: 35.9 ps of `clk` skew at typical against the
+  project's own target of 30 ps (not a limit of the specification); the two
+  trees' means are 13.5 ps apart. Sign-off's `clocks` group passes.
 
-Changed after the run and not yet run as a whole: commit `15d86b9` makes the
-ECO stage read the constraints again on the extracted parasitics (a trial on
-the routed database of run `rebuild` confirmed the final stage's view of the
-hold miss).
+Known weaknesses: hold at FF has +2.4 ps, at an SRAM data input whose timing
+rests on the typical-only view; the routed ECO (`ECO_ROUTE = 1`) is off,
+since its detailed route did not converge on the routed database of run
+`rebuild` (this run needed no ECO).
 
 The design is flat, so there is one sign-off level and no flat timing across
 a hierarchy.
