@@ -43,7 +43,7 @@ crosses an SRAM pin, and the power and IR-drop figures, are estimates.
 | power | not a target | 59.7 mW on the workload at 889 ps (estimate) | sign-off `power`, run `port_hold` |
 | netlist against RTL | proof | `rtl` proves the final netlist against the RTL (279 of 47,463 points on random cycles, as the check allows); `equiv` proves it against the synthesized netlist | sign-off, run `port_hold` |
 | bench, coverage, mutants | pass; 90% of lines and branches; 85% of 30 and 70% of 20 control mutants | bench 12 of 12 items; lines 99.0%, branches 97.9%; mutants 90% and 100%; gate-level bench on both netlists passes | sign-off, run `port_hold` |
-| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,303 s at commit `ef940d7` (model self-test, `make test` with coverage, flow through global placement with the floorplan check, early sign-off); later commits change documents, run records, `signoff/pending` and `runs/signoff.csv` only | `bash .ci/run` |
+| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,256 s at commit `fb4f35b` (model self-test, `make test` with coverage, flow through global placement with the floorplan check, early sign-off); later commits change the README only | `bash .ci/run` |
 
 ## Status
 
