@@ -68,3 +68,7 @@ macro_mw = { fakeram_256x64 = 2.5, fakeram7_256x32 = 1.5 }
 [[goal]]
 figure = "bench_pixels_per_cycle"   # from the workload's FIGURE pixels_per_cycle line
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"             # frozen outline 239.76 x 119.88 um (2:1, 54% utilization at the floorplan)
+max = 28743
