@@ -20,12 +20,13 @@ The picture is processed in stripes 192 pixels wide and ``H`` lines tall. Each
 frame (the reference) over +/-R columns and +/-2 rows. Each sample is then
 blended with its motion-compensated reference, with a gain set by its local
 difference energy and by a noise variance that is looked up in a table. R is
-the parameter ``SEARCH_RANGE`` (4 to 8, set to 6).
+the parameter ``SEARCH_RANGE``, which accepts 4 to 8 and is set to 4.
 
 The block contains five 256x64 single-port SRAMs used as circular line buffers
 (two for the current stripe, three for the reference window), one 256x32
-single-port SRAM that holds the variance table, and about 50,000 standard
-cells.
+single-port SRAM that holds the variance table, and 63,812 standard cells
+after synthesis (run ``port_hold``). A third of the cells are in the search
+array. Section 8.2 gives the cells of each unit.
 
 2. Function
 ===========
@@ -54,10 +55,10 @@ Reads outside the stripe are clamped as follows:
 
 Each 4x4 luma block (block column ``bx = 0..47``, block row ``B``) is compared
 with the reference at every candidate vector ``(dx, dy)`` with
-``-R <= dx <= R`` and ``-2 <= dy <= 2``, which is 65 candidates for R = 6. The
-block SAD of a candidate is the sum of ``|Y(4B+j, 4bx+i) - Yref(4B+j+dy,
-4bx+i+dx)|`` over ``i, j = 0..3`` with the clamping of section 2.1. It needs 14
-bits.
+``-R <= dx <= R`` and ``-2 <= dy <= 2``, which is ``5 (2R + 1)`` candidates,
+45 for R = 4. The block SAD of a candidate is the sum of ``|Y(4B+j, 4bx+i) -
+Yref(4B+j+dy, 4bx+i+dx)|`` over ``i, j = 0..3`` with the clamping of section
+2.1. It needs 14 bits.
 
 Candidates are numbered in ascending order of the key ``(dx*dx + dy*dy, dy,
 dx)``, so candidate 0 is ``(0, 0)`` and candidates 1 to 4 are ``(0, -1)``,
@@ -237,6 +238,30 @@ and ``scan_en`` opens every clock gate through its test-enable pin. Every
 clock-gate enable includes the synchronized reset, so a reset clears gated
 registers.
 
+4.4 Clock gating
+----------------
+
+The search array (``tnr_search`` and ``tnr_min_select``) is clocked from
+``clk`` through the clock gate ``u_search_gate``. In ``func`` mode the gate
+passes the rising edge that ends a cycle only in the following cycles:
+
+* cycles 12 to 215 of every search line, which is 204 cycles at
+  ``SEARCH_RANGE`` 4,
+* every cycle in which the core reset is in effect (section 4.2).
+
+The search lines are input lines ``4B+5`` and the second flush line ``H+1``
+(section 5.2). Cycle 0 of a line is its start on the three-cycle grid, whose
+cycles fall every third cycle from the cycle in which a core reset ends. An
+input line starts in the first grid cycle that is at least three cycles after
+the cycle in which its first beat is presented at the ports. A flush line
+starts 192 cycles after the line before it.
+
+A cancel does not stop a search run that has begun, so that the search
+pipeline drains. The cancel reaches the search control three cycles after the
+cycle that causes it, so a line whose stripe is cancelled in its cycle 8 or
+earlier has no search run. A core reset ends a run, which does not resume
+after the reset. In ``shift`` mode ``scan_en`` opens the gate in every cycle.
+
 5. Architecture
 ===============
 
@@ -262,9 +287,9 @@ are given in section 8.
    * - ``tnr_window``
      - reference window of 8 rows of luma and chroma, shifted once a cycle, edge columns, motion-compensated tap select
    * - ``tnr_search``
-     - 65 lanes of absolute differences, column sums and block accumulators
+     - 45 lanes (``5 (2R + 1)``) of absolute differences, column sums and block accumulators
    * - ``tnr_min_select``
-     - minimum of 65 block SADs within one block time, ties to the shorter vector
+     - minimum of 45 block SADs within one block time, ties to the shorter vector
    * - ``tnr_chroma_check``
      - chroma SADs at the chosen vector and at zero motion, fallback flag
    * - ``tnr_mv_store``
@@ -330,6 +355,37 @@ words.
 
 The access schedule on the three-cycle grid is given in the Schedule chapter.
 
+5.4 Vector store
+----------------
+
+``tnr_mv_store`` holds the vector and the chroma fallback flag of each of the
+48 blocks of a block row. The minimum select writes a block's vector and the
+chroma check its flag, each as soon as it is decided. The window's tap stage
+reads the store once for every pixel of a line from line 5 on, at the pixel's
+block. In a search line the block being searched has no entry yet, so its
+vector is read from the register that stages the write.
+
+A read requested in cycle ``t`` places the block's vector and flag in the read
+registers for cycle ``t+2``. The read registers load only at the end of a
+cycle that follows a read request and hold their value in every other cycle.
+The table below lists them.
+
+.. list-table:: Vector store read registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+   * - ``read_dx``
+     - 5, signed
+     - vector component ``dx``
+   * - ``read_dy``
+     - 3, signed
+     - vector component ``dy``
+   * - ``read_flag``
+     - 1
+     - chroma fallback flag, 1 when the block's chroma uses ``(0, 0)``
+
 6. Latency and timing budget
 ============================
 
@@ -344,8 +400,10 @@ stages that make these up.
 
 At the slow corner a stage has 889 ps less 27 ps of uncertainty and 5% of
 derate, which is about 818 ps. The densest stages are the two 25-bit
-add-or-subtract steps of each divider stage, the 65-input tap multiplexer,
-the minimum-select comparators and the SRAM read.
+add-or-subtract steps of each divider stage, the tap multiplexer, the
+minimum-select comparators and the SRAM read. The tap multiplexer picks one
+of 45 window positions in two stages, a column select of 11 inputs (``2R + 1``
+offsets and the two edge registers) and a row select of 5 inputs.
 
 7. Floorplan
 ============
@@ -421,10 +479,117 @@ pipeline tail, about 1,200 cycles against 414,720 pixels, or 0.3%. The block's
 8.2 Size and outline
 --------------------
 
-The first synthesis gave 88,011 cells at ``SEARCH_RANGE`` 6 and 71,745 at 4,
-against the plan's estimate of 50,000. ``SEARCH_RANGE`` is set to 4, the
-accepted value nearest that estimate. After flattening, clock gating and scan
-the netlist has 64,039 cells, of which 15,514 are flops and 128 clock gates.
+The first synthesis gave 88,011 cells at ``SEARCH_RANGE`` 6 and 71,745 at 4
+(run ``size``), against the plan's estimate of 50,000. ``SEARCH_RANGE`` is set
+to 4, the accepted value nearest that estimate. In run ``port_hold`` the
+netlist after flattening and clock gating has 63,812 cells, of which 15,507
+are flops and 128 clock gates. The scan swap replaces 15,501 of the flops one
+for one, and scan stitching adds one lockup latch. The routed layout of that
+run has 82,224 cells, not counting taps and fillers. The extra cells are
+buffers for the ports, for electrical, setup and hold repair and for the
+clock trees.
+
+The cells of each unit are listed below. They were generated by
+``scripts/unit_cells.tcl`` on commit ``b48dcd3``, whose RTL and flow settings
+are those of run ``port_hold``. The script runs the flow's synthesis and
+clock gating but keeps the hierarchy. The SRAM wrappers hold only their
+macros. The units add up to 65,790 cells, 1,978 (3%) more than the flat
+netlist. Flat synthesis can share and simplify logic across unit
+boundaries, and the difference was not broken down further.
+
+.. list-table:: Cells by unit (``scripts/unit_cells.tcl``, commit ``b48dcd3``)
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Cells
+     - Flops
+     - Clock gates
+   * - ``u_input``
+     - ``tnr_input``
+     - 1,326
+     - 351
+     - 0
+   * - ``u_cur_buffer``
+     - ``tnr_cur_buffer``
+     - 3,179
+     - 1,392
+     - 34
+   * - ``u_ref_buffer``
+     - ``tnr_ref_buffer``
+     - 5,583
+     - 1,295
+     - 35
+   * - ``u_window``
+     - ``tnr_window``
+     - 11,129
+     - 4,598
+     - 6
+   * - ``u_search``
+     - ``tnr_search``
+     - 21,883
+     - 3,733
+     - 0
+   * - ``u_search_gate``
+     - ``tnr_clock_gate``
+     - 1
+     - 0
+     - 1
+   * - ``u_min_select``
+     - ``tnr_min_select``
+     - 4,166
+     - 480
+     - 0
+   * - ``u_chroma_check``
+     - ``tnr_chroma_check``
+     - 2,243
+     - 766
+     - 0
+   * - ``u_mv_store``
+     - ``tnr_mv_store``
+     - 1,480
+     - 628
+     - 50
+   * - ``u_blend`` without dividers
+     - ``tnr_blend``
+     - 5,295
+     - 1,227
+     - 0
+   * - ``u_blend.u_divider_luma``
+     - ``tnr_divider``
+     - 4,296
+     - 428
+     - 0
+   * - ``u_blend.u_divider_chroma``
+     - ``tnr_divider``
+     - 4,296
+     - 428
+     - 0
+   * - ``u_table``
+     - ``tnr_table``
+     - 302
+     - 70
+     - 1
+   * - ``u_axil``
+     - ``tnr_axil``
+     - 585
+     - 121
+     - 2
+   * - ``u_core_reset``, ``u_axil_reset``, ``u_table_reset``
+     - ``tnr_reset_sync``
+     - 15
+     - 6
+     - 0
+   * - top level
+     - ``tnr``
+     - 11
+     - 0
+     - 0
+   * - total
+     -
+     - 65,790
+     - 15,523
+     - 129
 
 The outline follows from the area. The scan netlist's cells and taps take
 10,909 um2 and the six SRAMs 3,862 um2 (five of 16.72 x 42 um and one of
@@ -459,6 +624,46 @@ The current buffer keeps 8 rows. Row ``n`` overwrites row ``n-8``, and the
 oldest row read in line ``n`` is row ``n-5``. The reference buffer keeps 12
 rows. Row ``n`` overwrites row ``n-12``, and the oldest row read is ``n-7`` in a
 search line.
+
+8.4 Clock skew
+--------------
+
+Every register and SRAM clock pin of ``clk`` must lie within 30 ps of every
+other at the typical corner, without derates, and the mean insertion delays
+of ``clk`` and ``axil_clk`` must lie within 30 ps of each other at the
+typical and slow corners. The target protects three things:
+
+* The port budgets count from the registers' mean clock arrival, so a port
+  register can be off that mean by up to the whole spread. Sign-off holds
+  the port registers within 5% of the period (44.5 ps) at SS. Tree delays
+  at SS are about 1.3 times those at typical (46.5 against 35.9 ps of
+  spread in run ``port_hold``), so 30 ps at typical is about 39 ps at SS
+  and fits that window.
+* A capturing register or SRAM that is clocked late by the spread loses it
+  from the hold slack of every short path into it. FF delays are about 0.75
+  times those at typical, so 30 ps costs at most about 22 ps at FF, or two to
+  three hold buffers on such a path.
+* The SoC times the macro flat with its own extraction, in which a tree
+  with a wide spread moves more. Hold inside a block read 4 to 6 ps worse
+  there than in the block alone (the sign-off tool's closing notes, ASAP7).
+
+8.5 Hold margins
+----------------
+
+At sign-off every hold check must have at least 10 ps of slack at FF in both
+modes, and every SRAM input at least 20 ps. The 10 ps cover the 4 to 6 ps by
+which flat timing in the SoC reads hold worse than the macro alone (8.4),
+with 4 ps for the difference between the two extractions of the boundary
+nets. The SRAMs have typical-only views with a flat hold requirement of
+50 ps at every corner, so their hold requirement at FF is not known. Their
+inputs therefore hold another 10 ps, a fifth of that requirement.
+
+The margins are given by the repair steps of the flow, not by the
+constraints, whose hold uncertainty stays at 8 ps. Hold is repaired to 15 ps
+after the clock tree and to 10 ps at global route (30 ps for paths from
+inputs), the SRAM inputs get buffers at their pins at global route, and the
+routed ECO repairs the extracted database to 12 ps at every endpoint and
+20 ps at the SRAM inputs.
 
 9. RTL freeze
 =============

@@ -24,6 +24,34 @@ AXI4-Lite rules at the ports. The design's own assertions check the SRAM
 schedule: at most one access a cycle on every SRAM, no FIFO overflow, and a
 row tag on every SRAM read that equals the row the read expects.
 
+Three rules cannot be seen at the ports, and the bench checks them on nets
+inside the design in every cycle. The table below lists these white-box
+checks. They are built only when ``TNR_WHITE_BOX`` is defined, which
+``tb/run.sh`` does (section 4).
+
+.. list-table:: White-box checks
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Net
+   * - search clock
+     - the gated clock runs exactly in the cycles that the specification, section 4.4, gives, computed from the bench's own record of the input lines, cancels and core resets
+     - ``search_clk``
+   * - vector store
+     - the read registers hold their value in every cycle that does not follow a read request (specification, section 5.4)
+     - ``u_mv_store.read_enable``, ``read_dx``, ``read_dy``, ``read_flag``
+   * - reference write FIFO
+     - the FIFO holds at most one entry
+     - ``u_ref_buffer.fifo_count``
+
+The FIFO rule follows from the schedule. Reference writes are pushed on phase 2
+of the three-cycle grid, one every three cycles, and the FIFO pops on the same
+phase. A pop waits only for a late read of row ``n-1`` in a search line, which
+is never in the SRAM of the entry it holds back, since that entry belongs to
+row ``n``, or to the last word of the line before, which is written before the
+first late read of the next line.
+
 2. Bench runs
 =============
 
@@ -58,26 +86,43 @@ cycles.
 3. Results
 ==========
 
-All eight runs pass with ``tb/run.sh all`` (Verilator, assertions on) and with
-``signoff run signoff/tnr.toml --only lock,design,bench,mutants`` at commit
-``bb4ba9f``. The workload run gives 1.0000 pixels a cycle and a port latency
-of 56 cycles in every checked row. At commit ``5ec2d16`` the runs together
-reach 99.0% of the RTL's lines and 97.9% of its branches, and catch 27 of 30
-mutants drawn over all modules (90%) and 20 of 20 in control logic.
+The figures in this section come from the working tree on top of commit
+``b48dcd3``, in which the RTL is unchanged and the bench, the specification
+and this document carry the changes for the white-box checks. Two runs were
+made on it:
 
-From RTL freeze on, the test command (``make test``, run by the continuous
-integration) is ``signoff run signoff/tnr.toml --only
-lock,design,bench,coverage,mutants``, so coverage is judged at every push.
-Its run for commit ``cb9ceb3`` passed every group: lines 99.0%, branches
-97.9%, mutants 90% and 100% in control logic, with the same three survivors
-as below; 25 points in constant functions, or in code that constants switch
-off, are not counted by the tool.
+* ``tb/run.sh all`` (Verilator, assertions and white-box checks on),
+* ``signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants -j 4``.
+
+All eight runs pass in both. The sign-off run passed every group it ran
+(``SIGNOFF PARTIAL``, since the other groups were left out). The workload run
+gives 1.0000 pixels a cycle and a port latency of 56 cycles in every checked
+row. The table below gives the sign-off figures.
+
+.. list-table:: Sign-off figures, working tree on ``b48dcd3``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - lines
+     - 99.0%
+   * - branches
+     - 97.9%
+   * - mutants over all modules
+     - 27 of 30 (90%)
+   * - mutants in control logic
+     - 20 of 20 (100%)
+
+Constant functions and code that constants switch off (25 points) are not
+counted by the tool. These figures equal those of the run for commit
+``cb9ceb3``, with the same three survivors, because sign-off builds the bench
+without the white-box checks. The test command of the continuous integration
+(``make test``) runs the same groups, so coverage is judged at every push.
 
 Four of the drawn mutants survived the bench at commit ``bb4ba9f``. Each was
-applied by hand to a copy of the RTL and run on all eight cases, with every
-output port recorded in every cycle and compared with the real design. One
-was caught by a better test. The other three change no output port for any
-input that the specification allows, for the reasons below.
+applied by hand to a copy of the RTL and run with ``tb/run.sh all``. The table
+below gives the outcome and, for a caught mutant, the first failing message in
+the workload run.
 
 .. list-table:: Mutants that survived
    :header-rows: 1
@@ -85,17 +130,37 @@ input that the specification allows, for the reasons below.
    * - Mutant
      - Outcome
    * - ``tnr_blend``: stage 10 of the valid pipeline shifts while reset or a cancel clears the rest
-     - Caught since. A one-cycle cancel with a pixel in stage 9 let that pixel out as a lone beat after the output had stopped. The ``errors`` run now cancels two stripes while the blend holds pixels (a GAP in line 6 and a RESTART in a flush line), and the bench checks that the beat after a cut line starts a stripe with ``out_tuser``. The mutant fails ``errors``.
-   * - ``tnr_mv_store``: ``read_active`` stuck at 1, so the vector read registers also load in cycles without a read
-     - Not observable. The registers differ only in the cycle after a cycle without a read, and the window stage that uses them is then always empty. Over the eight runs the vector was used in 35,348 cycles and never after a cycle without a read.
+     - Caught by the ports. A one-cycle cancel with a pixel in stage 9 let that pixel out as a lone beat after the output had stopped. The ``errors`` run cancels two stripes while the blend holds pixels (a GAP in line 6 and a RESTART in a flush line), and the bench checks that the beat after a cut line starts a stripe with ``out_tuser``. The mutant fails ``errors``.
    * - ``tnr``: the search clock gate's enable stuck at 1
-     - Not observable. The gate saves power only. In every gated cycle of the eight runs the search inputs and the control state of the gated blocks were zero, so the extra clock edges change only data registers that refill before use.
+     - Caught by the search clock check in all eight runs, with ``search clock ran in cycle 22, outside every search run and core reset``. The ports do not show it, since the gated blocks hold no control state outside a run, so the extra edges change only data registers that refill before use. Sign-off still counts it as a survivor.
+   * - ``tnr_mv_store``: ``read_active`` stuck at 1, so the vector read registers also load in cycles without a read
+     - Caught by the vector store check in every run except ``table``, which has no stripe, with ``vector read registers changed from 0x1d2 to 0x000 in cycle 12432, with no read in cycle 12430``. The ports do not show it, since the window stage that uses the registers is empty in the cycle after a cycle without a read. Sign-off still counts it as a survivor.
    * - ``tnr_ref_buffer``: one slot bit of the reference write FIFO's entry 0 cleared when entry 1 is written
-     - Not observable. Reference writes come exactly three cycles apart and no entry is held longer than three cycles (13,559 pops measured), so entry 1 is written in the cycle in which entry 0 is read, and the bit is lost only after it has been used.
+     - Equivalent. Entry 1 is written only in a cycle in which entry 0 is empty or written to its SRAM, so the bit is lost only after it has been used. The FIFO check asserts the property behind this and passes on the mutant in all eight runs, with at most one entry held.
+
+The FIFO check was also run on a copy of the RTL that holds back the first
+write of every line by one slot. It fails in seven runs (``reference write
+FIFO holds 2 entries in cycle 8380`` in the workload run). With the mutant
+added to that copy and the white-box checks left out, the design's row-tag
+assertion fires in ``gaps`` and ``frame`` (``SRAM 0 returned row tag 4,
+expected 0``), so the mutant shows as soon as an entry waits behind another.
 
 4. Known gaps
 =============
 
+* The white-box checks name nets inside the design. They run only with
+  ``tb/run.sh``, which defines ``TNR_WHITE_BOX``. The sign-off rules forbid a
+  bench that reaches inside the design, and its netlists lack these names, so
+  the sign-off runs of the bench (``bench``, ``coverage``, ``mutants`` and
+  ``gatesim``) build it without them. Each run of the bench says which build
+  it is.
+* No case cancels a stripe in the first cycles of a search line or during a
+  search run, and none resets the core during a run, so these parts of the
+  clock-gating rule are not reached by the eight runs. They were tried once on
+  edited copies of the workload stimulus that are not kept among the cases (a
+  GAP in cycle 8 and in cycle 9 of line 5, and a five-cycle core reset during
+  its run). The search clock check found no difference on any of them. The
+  output checks fail there, since the expected beats were not regenerated.
 * The number of beats of a cancelled stripe that still leave is left open by
   the specification, so the bench accepts any prefix of them.
 * The port latency and throughput are measured only in runs without a

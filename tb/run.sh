@@ -36,8 +36,9 @@ fi
 
 mkdir -p "$WORK"
 # The design's own assertions (one access a cycle on each SRAM, no FIFO
-# overflow, read tags) run here with --assert.
-verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
+# overflow, read tags) run here with --assert. TNR_WHITE_BOX builds the
+# bench's checks on nets inside the design, which exist only in the RTL.
+verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -DTNR_WHITE_BOX \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique \
   --top-module tnr_tb --Mdir "$OBJ" -o tnr_tb \

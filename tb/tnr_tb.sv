@@ -33,6 +33,7 @@ module tnr_tb;
   localparam int RESET_CYCLES    = 4;
   localparam int ERROR_LIMIT     = 10;
   localparam int HEIGHT_DEFAULT  = 2160;
+  localparam int STRIPE_GAP      = 1017;
 
   localparam logic [47:0] STIM_EMPTY   = '1;
   localparam logic [79:0] AXIL_EMPTY   = '1;
@@ -791,12 +792,18 @@ module tnr_tb;
   // with tuser starts a stripe, and so does the line after H lines. A length,
   // gap or step error cancels the stripe and the record waits for tuser. A
   // line in the flush is known to be dropped only when the output of the
-  // stripe before it ends, so that is settled on the output side.
-  int   line_start    [LINE_DEPTH];
-  int   stripe_first  [LINE_DEPTH];
-  int   stripe_height [LINE_DEPTH];
-  logic stripe_framed [LINE_DEPTH];
-  logic stripe_cancel [LINE_DEPTH];
+  // stripe before it ends, so that is settled on the output side. For the
+  // white-box checks a stripe without tuser is also marked dropped when it
+  // begins less than STRIPE_GAP cycles after the last beat before it.
+  int   line_start     [LINE_DEPTH];
+  int   line_stripe    [LINE_DEPTH];
+  int   line_row       [LINE_DEPTH];
+  int   stripe_first   [LINE_DEPTH];
+  int   stripe_height  [LINE_DEPTH];
+  logic stripe_framed  [LINE_DEPTH];
+  logic stripe_cancel  [LINE_DEPTH];
+  logic stripe_dropped [LINE_DEPTH];
+  int   cancel_cycles  [$];
   int   input_lines;
   int   input_stripes;
   int   input_row;
@@ -816,6 +823,9 @@ module tnr_tb;
   task automatic cancel_input_stripe();
     if (!input_waiting && input_stripes > 0 && input_stripes <= LINE_DEPTH) begin
       stripe_cancel[input_stripes - 1] = 1'b1;
+      if (!stripe_dropped[input_stripes - 1]) begin
+        cancel_cycles.push_back(cycle - 1);
+      end
     end
     input_waiting  = 1'b1;
     input_position = 0;
@@ -838,20 +848,24 @@ module tnr_tb;
       cancel_input_stripe();
     end else if (beat && (pix_tuser || !input_waiting)) begin
 
-      // line and stripe starts
+      // line and stripe starts, a frame start also ending a flush
       if (pix_tuser) begin
         if (input_position != 0) begin
           cancel_input_stripe();
         end
         input_position = 0;
+        cancel_cycles.push_back(cycle - 1);
       end
       if (input_position == 0) begin
         stripe_start = pix_tuser || input_stripes == 0 || input_row >= stripe_height[input_stripes - 1];
         if (stripe_start && input_stripes < LINE_DEPTH) begin
-          stripe_first[input_stripes]  = input_lines;
-          stripe_height[input_stripes] = height_written;
-          stripe_framed[input_stripes] = pix_tuser;
-          stripe_cancel[input_stripes] = 1'b0;
+          stripe_first[input_stripes]   = input_lines;
+          stripe_height[input_stripes]  = height_written;
+          stripe_framed[input_stripes]  = pix_tuser;
+          stripe_cancel[input_stripes]  = 1'b0;
+          stripe_dropped[input_stripes] = !pix_tuser && input_stripes > 0
+                                          && (stripe_dropped[input_stripes - 1]
+                                              || cycle - 1 < line_start[input_lines - 1] + WIDTH - 1 + STRIPE_GAP);
         end
         if (stripe_start) begin
           input_stripes = input_stripes + 1;
@@ -859,7 +873,9 @@ module tnr_tb;
           input_waiting = 1'b0;
         end
         if (input_lines < LINE_DEPTH) begin
-          line_start[input_lines] = cycle - 1;
+          line_start[input_lines]  = cycle - 1;
+          line_stripe[input_lines] = input_stripes - 1;
+          line_row[input_lines]    = input_row;
         end
         input_lines = input_lines + 1;
         input_row   = input_row + 1;
@@ -1070,6 +1086,189 @@ module tnr_tb;
     end
   end
 
+`ifdef TNR_WHITE_BOX
+
+  // ==========================================================================
+  // White-box checks
+  // ==========================================================================
+
+  // These checks name nets inside dut and are built only with TNR_WHITE_BOX,
+  // which tb/run.sh defines. Sign-off builds the bench without it, since its
+  // rules forbid a bench that reaches inside the design and its netlists
+  // lack these names.
+  localparam int SEARCH_FIRST  = 12;
+  localparam int SEARCH_CYCLES = 204;
+  localparam int SEARCH_LEAD   = 3;
+  localparam int CANCEL_LAST   = 8;
+  localparam int FLUSH_SEARCH  = 2 * WIDTH;
+
+  typedef struct {
+    int start;
+    int window;
+  } search_run_t;
+
+  search_run_t search_runs [$];
+  logic [3:0]  reset_history;
+  logic        white_box_armed;
+  int          armed_cycles;
+  int          grid_origin;
+  int          lines_planned;
+  int          run_end;
+  int          search_run_count;
+  int          search_run_cancels;
+  int          search_cycle_count;
+  logic [2:0]  read_history;
+  logic [8:0]  vector_previous;
+  int          vector_holds;
+  int          fifo_most;
+
+  initial begin
+    search_runs.delete();
+    reset_history      = '1;
+    white_box_armed    = 1'b0;
+    armed_cycles       = 0;
+    grid_origin        = 0;
+    lines_planned      = 0;
+    run_end            = -1;
+    search_run_count   = 0;
+    search_run_cancels = 0;
+    search_cycle_count = 0;
+    read_history       = '0;
+    vector_previous    = '0;
+    vector_holds       = 0;
+    fifo_most          = 0;
+  end
+
+  // first grid cycle at least SEARCH_LEAD cycles after a first beat
+  function automatic int line_start_on_grid(input int beat_cycle);
+    int earliest;
+    earliest = beat_cycle + SEARCH_LEAD;
+    return earliest + ((grid_origin - earliest) % 3 + 3) % 3;
+  endfunction
+
+  function automatic logic cancelled_within(input int first, input int last);
+    foreach (cancel_cycles[i]) begin
+      if (cancel_cycles[i] >= first && cancel_cycles[i] <= last) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // search runs of the lines recorded since the last call
+  task automatic plan_search_runs();
+    int stripe;
+    int start;
+    while (lines_planned < input_lines && lines_planned < LINE_DEPTH) begin
+      stripe = line_stripe[lines_planned];
+      start  = line_start_on_grid(line_start[lines_planned]);
+      if (!stripe_dropped[stripe]) begin
+        if (line_row[lines_planned] >= ROWS_AHEAD && line_row[lines_planned] % 4 == 1) begin
+          search_runs.push_back('{start, line_start[lines_planned]});
+        end
+        if (line_row[lines_planned] == stripe_height[stripe] - 1) begin
+          search_runs.push_back('{start + FLUSH_SEARCH, line_start[lines_planned]});
+        end
+      end
+      lines_planned = lines_planned + 1;
+    end
+  endtask
+
+  // Each check runs in the high phase of clk. The gated clock is then high
+  // exactly when its gate was enabled in the cycle before.
+  task automatic check_white_box(input int now);
+    int          previous;
+    logic        reset_before;
+    logic        expected;
+    logic [8:0]  vector;
+    int          fifo_count;
+    search_run_t kept [$];
+
+    previous      = now - 1;
+    reset_history = {reset_history[2:0], rst_n};
+    reset_before  = !reset_history[3];
+    if (reset_before) begin
+      white_box_armed = 1'b1;
+    end
+    if (reset_history[2] && !reset_history[3]) begin
+      grid_origin = now;
+    end
+    plan_search_runs();
+
+    // search clock
+    if (reset_before) begin
+      search_runs.delete();
+      run_end = -1;
+    end
+    foreach (search_runs[i]) begin
+      if (search_runs[i].start + SEARCH_FIRST == previous) begin
+        if (!cancelled_within(search_runs[i].window, search_runs[i].start + CANCEL_LAST)) begin
+          run_end          = previous + SEARCH_CYCLES - 1;
+          search_run_count = search_run_count + 1;
+        end else begin
+          search_run_cancels = search_run_cancels + 1;
+        end
+      end else if (search_runs[i].start + SEARCH_FIRST > previous) begin
+        kept.push_back(search_runs[i]);
+      end
+    end
+    search_runs = kept;
+    expected    = reset_before || previous <= run_end;
+    if (white_box_armed && dut.search_clk !== expected) begin
+      if (expected) begin
+        fail($sformatf("search clock stopped in cycle %0d, inside a search run or core reset", previous));
+      end else begin
+        fail($sformatf("search clock ran in cycle %0d, outside every search run and core reset", previous));
+      end
+    end
+    if (white_box_armed && dut.search_clk) begin
+      search_cycle_count = search_cycle_count + 1;
+    end
+
+    // vector store: the read registers load only after a read
+    vector       = {dut.u_mv_store.read_dx, dut.u_mv_store.read_dy, dut.u_mv_store.read_flag};
+    read_history = {read_history[1:0], dut.u_mv_store.read_enable};
+    if (armed_cycles > 2 && !read_history[2]) begin
+      if (vector !== vector_previous) begin
+        fail($sformatf("vector read registers changed from 0x%03h to 0x%03h in cycle %0d, with no read in cycle %0d",
+                       vector_previous, vector, now, now - 2));
+      end
+      vector_holds = vector_holds + 1;
+    end
+    vector_previous = vector;
+
+    // reference write FIFO: one entry at most
+    fifo_count = int'(dut.u_ref_buffer.fifo_count);
+    if (white_box_armed && fifo_count > 1) begin
+      fail($sformatf("reference write FIFO holds %0d entries in cycle %0d", fifo_count, now));
+    end
+    if (white_box_armed && fifo_count > fifo_most) begin
+      fifo_most = fifo_count;
+    end
+    if (white_box_armed) begin
+      armed_cycles = armed_cycles + 1;
+    end
+  endtask
+
+  initial begin : white_box
+    wait (loaded);
+    forever begin
+      @(posedge clk);
+      #(high_ns / 2.0);
+      check_white_box(cycle);
+    end
+  end
+
+  task automatic report_white_box();
+    if (!white_box_armed) begin
+      fail("the white-box checks never saw the core reset");
+    end
+    $display("BENCH white-box: %0d search runs, %0d cancelled before the run, %0d search clock cycles, %0d vector holds, reference FIFO at most %0d",
+             search_run_count, search_run_cancels, search_cycle_count, vector_holds, fifo_most);
+  endtask
+
+`endif
+
   // ==========================================================================
   // End of run
   // ==========================================================================
@@ -1114,6 +1313,11 @@ module tnr_tb;
       end
     end
 
+`ifdef TNR_WHITE_BOX
+    report_white_box();
+`else
+    $display("BENCH note: white-box checks not built (TNR_WHITE_BOX not defined)");
+`endif
     $display("BENCH %s: %0d output beats, %0d cut lines, %0d of %0d AXI4-Lite operations, %0d latency rows at %0d cycles, %0d cycles",
              test_name, beats_seen, cut_count, axil_done_count, axil_count, latency_lines, latency, cycle);
     if (error_count > 0) begin
