@@ -108,3 +108,52 @@ proc write_timing_summary {file stage} {
   puts [exec cat $file]
   return [expr {100.0 * $slvt / $cells}]
 }
+
+# ----------------------------------------------------------------------------
+# Hold margin at the SRAM inputs
+# ----------------------------------------------------------------------------
+# The SRAM views are typical-only with a flat 50 ps hold requirement, so
+# their inputs get more hold margin than the registers' (specification,
+# sizes and margins). Each SRAM input short of margin_ps at either corner
+# gets a buffer next to the pin, and one still short gets another in the
+# next round. A pin with less than setup_floor_ps of setup slack is left
+# alone and counted. With legalize 0 the new buffers stay where they were
+# put, for an ECO that legalizes only new cells. Returns the buffers added
+# and the pins left short.
+proc pad_sram_inputs {margin_ps setup_floor_ps buffer_cell prefix {legalize 1}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set added 0
+  set left  {}
+  for {set round 0} {$round < 4} {incr round} {
+    set short {}
+    set left  {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] eq "clk"} continue
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slack_min] >= $margin_ps} continue
+        if {[get_property $pin slack_max] < $setup_floor_ps} {
+          lappend left [get_full_name $pin]
+          continue
+        }
+        lappend short [list $pin $iterm]
+      }
+    }
+    puts [format "sram hold: round %d, %d inputs under %.1f ps, %d of them without setup room" \
+      $round [expr {[llength $short] + [llength $left]}] $margin_ps [llength $left]]
+    if {![llength $short]} break
+    foreach entry $short {
+      lassign $entry pin iterm
+      lassign [$iterm getAvgXY] found x y
+      set name "${prefix}_$added"
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr added
+    }
+    if {$legalize} { detailed_placement }
+  }
+  return [list $added $left]
+}

@@ -108,9 +108,19 @@ foreach sram $srams {
 # The tree builder balances the branches behind clock gates only coarsely:
 # on the first tree each gated group was within 8 ps, but the groups' means
 # lay from 364 to 425 ps at the slow corner against 411 ps for the registers
-# on the free tree (run cts_route, 77 ps of skew). Delay buffers go in ahead
-# of the clock input of each gate whose group comes early, as many as the
-# gap to the free tree's mean needs, in up to three rounds.
+# on the free tree (run cts_route, 77 ps of skew). Routing then moves the
+# small gated groups 12 to 20 ps later against the free registers, and the
+# two largest 2 and 8 ps later (run port_hold and trials of this stage on
+# its placement). Balanced to the free tree's mean here, one delay buffer
+# put the reference window's 3,260 registers 12 ps after the free tree and
+# 21 ps after it once routed, and small groups 20 ps after it. So a gated
+# group of up to CTS_GATE_LARGE registers aims at CTS_GATE_OFFSET_PS ahead
+# of the free tree's mean, and a larger one, which has a tree of its own
+# below the gate, at the mean. A group more than a quarter of a delay buffer
+# after its aim gets a faster clock gate (CTS_GATE_FAST), and one still more
+# than half a delay buffer after the mean moves its gate up to the net ahead
+# of the gate's driver. Early groups then get delay buffers ahead of the
+# gate's clock input, as many as bring them nearest to the aim.
 proc gate_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
@@ -137,14 +147,46 @@ proc gated_groups {} {
   set result {}
   dict for {key times} $groups {
     dict set result $key [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set ::group_sizes $key [llength $times]
   }
   return $result
 }
 
+# The aim of a gated group at the slow corner.
+proc group_aim {groups key} {
+  set offset [expr {[dict get $::group_sizes $key] > $::env(CTS_GATE_LARGE) ? 0 : $::env(CTS_GATE_OFFSET_PS)}]
+  return [expr {[dict get $groups free] - $offset}]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set gate_padding 0
 set step_guess 24.0
+set gate_master [$db findMaster $::env(CTS_GATE_FAST)]
+set gates_faster 0
+set groups [gated_groups]
+dict for {key mean} $groups {
+  if {$key eq "free" || $mean <= [group_aim $groups $key] + $step_guess / 4} continue
+  set gate [$block findInst $key]
+  if {[[$gate getMaster] getName] eq $::env(CTS_GATE_FAST)} continue
+  $gate swapMaster $gate_master
+  incr gates_faster
+}
+detailed_placement
+estimate_parasitics -placement
+set gates_moved 0
+set groups [gated_groups]
+dict for {key mean} $groups {
+  if {$key eq "free" || $mean <= [dict get $groups free] + $step_guess / 2} continue
+  set clock  [[$block findInst $key] findITerm CLK]
+  set driver [[[$clock getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  $clock disconnect
+  $clock connect [[$driver findITerm A] getNet]
+  puts [format "cts: gate %s %.1f ps after the free tree, moved ahead of %s" $key [expr {$mean - [dict get $groups free]}] [$driver getName]]
+  incr gates_moved
+}
+estimate_parasitics -placement
+set gate_padding 0
 for {set round 0} {$round < 3} {incr round} {
   set groups [gated_groups]
   set target [dict get $groups free]
@@ -155,7 +197,7 @@ for {set round 0} {$round < 3} {incr round} {
   set added 0
   dict for {key mean} $groups {
     if {$key eq "free"} continue
-    set count [expr {int(round(($target - $mean) / $step_guess))}]
+    set count [expr {int(round(([group_aim $groups $key] - $mean) / $step_guess))}]
     if {$count <= 0} continue
     set gate  [$block findInst $key]
     set clock [$gate findITerm CLK]
@@ -184,8 +226,8 @@ set groups [gated_groups]
 set lowest [dict get $groups free]
 set highest $lowest
 dict for {key mean} $groups { set lowest [expr {min($lowest, $mean)}]; set highest [expr {max($highest, $mean)}] }
-puts [format "cts: %d gate delay buffers, gated and free group means from %.1f to %.1f ps at the slow corner" \
-  $gate_padding $lowest $highest]
+puts [format "cts: %d faster gates, %d gates moved up, %d gate delay buffers, gated and free group means from %.1f to %.1f ps at the slow corner" \
+  $gates_faster $gates_moved $gate_padding $lowest $highest]
 
 # ----------------------------------------------------------------------------
 # axil_clk balanced to clk
@@ -298,6 +340,9 @@ foreach sram $srams {
     [expr {[dict get $sram_latency slow] - $means(clk,slow)}] [expr {[dict get $sram_latency fast] - $means(clk,fast)}]]
 }
 puts $out [format "%-34s %8d" "axil_clk root delay buffers" $padding]
+puts $out [format "%-34s %8d" "faster clock gates" $gates_faster]
+puts $out [format "%-34s %8d" "gates moved up" $gates_moved]
+puts $out [format "%-34s %8d" "gate delay buffers" $gate_padding]
 close $out
 puts [exec cat $report_dir/cts_trees.txt]
 

@@ -47,11 +47,25 @@ extract_both eco_before
 read_tree_constraints
 
 # The scan enable stays free, as in every flow stage, so that shift paths
-# are judged and repaired too.
+# are judged and repaired too. A path fails below the specification's hold
+# margins (ECO_HOLD_MARGIN_PS at every endpoint, SRAM_HOLD_MARGIN_PS at the
+# SRAM inputs) or below zero setup slack.
+proc sram_hold_worst {} {
+  set worst 1e9
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
+      set worst [expr {min($worst, [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min])}]
+    }
+  }
+  return $worst
+}
 proc failing {} {
   set setup [sta::worst_slack_scene [sta::find_scene slow] max]
   set hold  [expr {min([sta::worst_slack_scene [sta::find_scene fast] min], [sta::worst_slack_scene [sta::find_scene slow] min])}]
-  return [expr {$setup < 0.0 || $hold < 0.0}]
+  return [expr {$setup < 0.0 || [sta::time_sta_ui $hold] < $::env(ECO_HOLD_MARGIN_PS) \
+    || [sram_hold_worst] < $::env(SRAM_HOLD_MARGIN_PS)}]
 }
 write_timing_summary $report_dir/eco_before_timing.txt "routed, extracted, before the ECO"
 report_checks -path_delay max -scenes slow -group_path_count 20 -digits 1 > $report_dir/eco_before_setup_paths.txt
@@ -104,6 +118,14 @@ proc slower_flavour {master} {
   if {$next eq "" || [get_lib_cells -quiet */$base$next] eq ""} { return "" }
   return $base$next
 }
+# Cells that drive a clock net belong to the trees, which the swaps leave
+# alone: a slower root buffer also moves the registers' mean arrival.
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
 proc worst_setup {} { return [sta::worst_slack_scene [sta::find_scene slow] max] }
 proc worst_hold {} {
   return [expr {min([sta::worst_slack_scene [sta::find_scene fast] min], [sta::worst_slack_scene [sta::find_scene slow] min])}]
@@ -120,40 +142,60 @@ if {[failing]} {
   foreach inst [$block getInsts] {
     if {[dict exists $masters_before [$inst getName]] && [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} { incr swaps_setup }
   }
-  for {set round 0} {$round < 20 && [worst_hold] < 0.0 && [worst_setup] >= 0.0} {incr round} {
-    set paths [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0 -sort_by_slack]
+  set hold_target [sta::time_ui_sta $::env(ECO_HOLD_MARGIN_PS)]
+  set swap_end [expr {[clock seconds] + $::env(ECO_SWAP_LIMIT_S)}]
+  for {set round 0} {$round < 20 && [worst_hold] < $hold_target && [worst_setup] >= 0.0} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 100 -slack_max $::env(ECO_HOLD_MARGIN_PS) -sort_by_slack]
     set progress 0
     set tried {}
+    # Path objects do not survive a cell swap, so each path is read into
+    # names before the first swap of the round.
+    set work {}
     foreach path $paths {
-      set endpoint [get_full_name [$path pin]]
       set cells {}
       foreach pin [[$path path] pins] {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell ne "" && [lsearch -exact $cells [get_full_name $cell]] < 0} { lappend cells [get_full_name $cell] }
+        foreach cell [get_cells -quiet -of_objects $pin] {
+          if {[lsearch -exact $cells [get_full_name $cell]] < 0} { lappend cells [get_full_name $cell] }
+        }
       }
+      lappend work [list [get_full_name [$path pin]] $cells]
+    }
+    foreach item $work {
+      if {[clock seconds] > $swap_end} break
+      lassign $item endpoint_name cells
+      set endpoint [sta::find_pin $endpoint_name]
+      if {$endpoint eq "NULL" || $endpoint eq ""} continue
       foreach name [lreverse $cells] {
         if {[dict exists $tried $name]} continue
         dict set tried $name 1
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [clock_cell $inst]} continue
         set old [[$inst getMaster] getName]
         set new [slower_flavour $old]
         if {$new eq ""} continue
-        set hold_before [get_property [get_pins $endpoint] slack_min]
+        set hold_before [get_property $endpoint slack_min]
         replace_cell $name $new
-        set hold_after [get_property [get_pins $endpoint] slack_min]
-        if {$hold_after > $hold_before && [worst_setup] >= 0.0} {
-          puts [format "eco: %s %s to %s, hold at %s %.1f to %.1f ps" $name $old $new $endpoint $hold_before $hold_after]
+        set hold_after [get_property $endpoint slack_min]
+        # The slack at a cell's output is the worst over every path through it.
+        set setup_after 1e9
+        foreach pin [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == output"] {
+          set setup_after [expr {min($setup_after, [get_property $pin slack_max])}]
+        }
+        if {$hold_after > $hold_before && $setup_after >= $::env(SETUP_MARGIN_PS)} {
+          puts [format "eco: %s %s to %s, hold at %s %.1f to %.1f ps" $name $old $new $endpoint_name $hold_before $hold_after]
           incr swaps_hold
           set progress 1
         } else {
           replace_cell $name $old
         }
-        if {$hold_after >= 0.0} break
+        if {$hold_after >= $::env(ECO_HOLD_MARGIN_PS)} break
       }
     }
-    if {!$progress} break
+    if {!$progress || [clock seconds] > $swap_end} break
   }
+  # A swapped cell's nets lose their parasitics in the timer, and the swaps
+  # keep every wire, so the extracted parasitics are read again.
+  foreach corner {slow fast} { read_spef -corner $corner $::build_dir/eco_before.spef }
   puts [format "eco: %d swaps for setup, %d for hold; setup WNS %.1f ps, hold WNS %.1f ps" $swaps_setup $swaps_hold \
     [sta::time_sta_ui [worst_setup]] [sta::time_sta_ui [worst_hold]]]
   write_timing_summary $report_dir/eco_swaps_timing.txt "routed, extracted, after flavour swaps"
@@ -222,6 +264,8 @@ for {set round 0} {$round < $::env(HOLD_ROUNDS)} {incr round} {
   puts [format "eco: hold round %d, hold TNS %.1f ps" $round [sta::time_sta_ui $tns_after]]
   if {$tns_after == 0.0 || $tns_after <= $tns_before} break
 }
+lassign [pad_sram_inputs $::env(SRAM_HOLD_MARGIN_PS) $::env(SRAM_SETUP_FLOOR_PS) $::env(SRAM_HOLD_BUFFER) sram_hold_eco 0] sram_buffers sram_short
+puts "eco: $sram_buffers buffers at SRAM inputs, [llength $sram_short] inputs left short of $::env(SRAM_HOLD_MARGIN_PS) ps"
 
 # A master that differs only in its threshold-voltage flavour has the same
 # footprint and pins.
@@ -279,6 +323,19 @@ dict for {name record} $before {
 }
 puts "eco: $swapped threshold-voltage swaps kept their places; $changed_insts new, resized or moved cells, $removed removed, wires of $destroyed nets removed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# The router takes up every net that has route guides, wired or not: on the
+# routed database of run rebuild, six hold cells made it read 766,565 guides
+# and pass over the whole die without converging (597 markers at 90% of its
+# first pass after 35 minutes). Nets whose wires stand therefore lose their
+# guides, and only the nets without wires keep theirs.
+set guides_cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  $net clearGuides
+  incr guides_cleared
+}
+puts "eco: route guides cleared on $guides_cleared nets whose wires stand"
 
 # Nets that still need routing: signal nets with two or more pins and no
 # wire (wires removed above, the nets of new cells, and those whose wires the

@@ -86,6 +86,8 @@ for {set round 0} {$round < $::env(HOLD_ROUNDS)} {incr round} {
 }
 read_tree_constraints
 puts "route: [expr {[llength [get_cells -quiet hold*]] - $buffers_before}] hold buffers for $lowered inputs at $::env(PORT_HOLD_MARGIN_PS) ps more margin"
+lassign [pad_sram_inputs $::env(SRAM_HOLD_MARGIN_PS) $::env(SRAM_SETUP_FLOOR_PS) $::env(SRAM_HOLD_BUFFER) sram_hold_route] sram_buffers sram_short
+puts "route: $sram_buffers buffers at SRAM inputs for $::env(SRAM_HOLD_MARGIN_PS) ps of hold, [llength $sram_short] inputs left short"
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 check_placement -verbose

@@ -60,6 +60,11 @@ export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
 export CTS_CLOCK_LAYER        = M5
 export CTS_BALANCE_PS         = 5
 export CTS_PAD_LIMIT          = 30
+# Gated groups aim this far ahead of the free registers' mean at the tree
+# stage, since routing moves them later (flow/cts.tcl).
+export CTS_GATE_OFFSET_PS     = 13
+export CTS_GATE_LARGE         = 1000
+export CTS_GATE_FAST          = ICGx2_ASAP7_75t_L
 export CTS_HOLD_MARGIN_PS     = 15
 
 # ----------------------------------------------------------------------------
@@ -78,22 +83,26 @@ export ROUTE_TIMEOUT_S        = 14400
 export HOLD_ROUNDS            = 5
 export ROUTE_ITERATIONS       = 64
 # 1: what flavour swaps leave failing is repaired with new cells and routed
-# again. 0: the ECO stage stops after the swaps. The router, started in a
-# session of its own on the routed database, passes over the whole die even
-# when only a few nets lack wires, and does not converge there: on the
-# routed database of run rebuild, a repair of one hold path (6 buffers, 12
-# nets) left 727 markers after the first pass (31 minutes), 700 after the
-# second (26 minutes) and 699 halfway through the third, where the first
-# routing had gone from 13,653 to 953 to 468. It was stopped (run
-# rebuild, ECO trial). Hold margin for input paths is given at global route
-# instead (PORT_HOLD_MARGIN_PS).
-export ECO_ROUTE              = 0
+# again. 0: the ECO stage stops after the swaps. Only the nets without wires
+# keep route guides for the router (flow/eco.tcl): with the guides of every
+# net kept, a repair of one hold path on the routed database of run rebuild
+# made the router pass over the whole die, and it did not converge (727,
+# 700 and 699 markers after its first three passes).
+export ECO_ROUTE              = 1
 # Extra hold margin of paths from inputs at global route, on top of
 # HOLD_MARGIN_PS (flow/route.tcl, lower_input_hold_budgets). Global
 # route put one scan_in path 21 ps better than extraction (run rebuild).
 export PORT_HOLD_MARGIN_PS    = 20
 # Hold margin of the ECO on the routed, extracted database.
-export ECO_HOLD_MARGIN_PS     = 5
+export ECO_HOLD_MARGIN_PS     = 12
+# Time given to the flavour swaps before the repair with routing takes over.
+export ECO_SWAP_LIMIT_S       = 900
+# SRAM inputs hold a larger margin (specification, sizes and margins), given
+# by buffers at the pins at global route and in the ECO. Pins with less setup
+# slack than the floor are left to the resizer.
+export SRAM_HOLD_MARGIN_PS    = 20
+export SRAM_SETUP_FLOOR_PS    = 40
+export SRAM_HOLD_BUFFER       = BUFx2_ASAP7_75t_L
 # Each port other than the clocks gets a buffer of this cell at placement.
 export PORT_BUFFER            = BUFx2_ASAP7_75t_L
 # Margins of slew and capacitance repair at placement and global route, in
