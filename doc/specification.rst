@@ -640,9 +640,9 @@ typical and slow corners. The target protects three things:
   spread in run ``port_hold``), so 30 ps at typical is about 39 ps at SS
   and fits that window.
 * A capturing register or SRAM that is clocked late by the spread loses it
-  from the hold slack of every short path into it. FF delays are about 0.75
-  times those at typical, so 30 ps costs at most about 22 ps at FF, or two to
-  three hold buffers on such a path.
+  from the hold slack of every short path into it. The tree's spread at FF
+  is about 0.8 times that at typical (run ``port_hold``), so 30 ps costs at
+  most about 24 ps at FF, or two to three hold buffers on such a path.
 * The SoC times the macro flat with its own extraction, in which a tree
   with a wide spread moves more. Hold inside a block read 4 to 6 ps worse
   there than in the block alone (the sign-off tool's closing notes, ASAP7).

@@ -116,11 +116,12 @@ foreach sram $srams {
 # 21 ps after it once routed, and small groups 20 ps after it. So a gated
 # group of up to CTS_GATE_LARGE registers aims at CTS_GATE_OFFSET_PS ahead
 # of the free tree's mean, and a larger one, which has a tree of its own
-# below the gate, at the mean. A group more than a quarter of a delay buffer
-# after its aim gets a faster clock gate (CTS_GATE_FAST), and one still more
-# than half a delay buffer after the mean moves its gate up to the net ahead
-# of the gate's driver. Early groups then get delay buffers ahead of the
-# gate's clock input, as many as bring them nearest to the aim.
+# below the gate, at CTS_LARGE_OFFSET_PS ahead. A group more than a quarter
+# of a delay buffer after its aim gets a faster clock gate (CTS_GATE_FAST),
+# and one still more than half a delay buffer after the mean moves its gate
+# up to the net ahead of the gate's driver. Early groups then get delay
+# buffers ahead of the gate's clock input, as many as bring them nearest to
+# the aim.
 proc gate_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
@@ -154,7 +155,7 @@ proc gated_groups {} {
 
 # The aim of a gated group at the slow corner.
 proc group_aim {groups key} {
-  set offset [expr {[dict get $::group_sizes $key] > $::env(CTS_GATE_LARGE) ? 0 : $::env(CTS_GATE_OFFSET_PS)}]
+  set offset [expr {[dict get $::group_sizes $key] > $::env(CTS_GATE_LARGE) ? $::env(CTS_LARGE_OFFSET_PS) : $::env(CTS_GATE_OFFSET_PS)}]
   return [expr {[dict get $groups free] - $offset}]
 }
 

@@ -64,6 +64,7 @@ export CTS_PAD_LIMIT          = 30
 # stage, since routing moves them later (flow/cts.tcl).
 export CTS_GATE_OFFSET_PS     = 13
 export CTS_GATE_LARGE         = 1000
+export CTS_LARGE_OFFSET_PS    = 5
 export CTS_GATE_FAST          = ICGx2_ASAP7_75t_L
 export CTS_HOLD_MARGIN_PS     = 15
 
