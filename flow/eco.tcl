@@ -244,6 +244,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getPlacementStatus]]
 }
 
+# The swaps alone keep every wire. Their database, with fillers, is the
+# stage's result if the router leaves markers on the repaired one.
+filler_placement $::env(FILL_CELLS)
+write_db $build_dir/eco_swaps.odb
 remove_fillers
 global_route -start_incremental
 
@@ -355,7 +359,8 @@ file delete -force $report_dir/eco_drc.rpt
 if {$unrouted > 0} {
   detailed_route \
     -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -drc_report_iter_step 1 \
     -verbose 1
 }
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
@@ -396,6 +401,11 @@ puts $out [format "%-34s %10d" "ports without a buffer of their own" [llength [u
 close $out
 puts [exec cat $report_dir/eco_summary.txt]
 if {$total > 0 || $antenna_nets > 0} {
-  puts "eco: WARNING $total DRC markers and $antenna_nets antenna nets left after the ECO"
+  puts "eco: WARNING $total DRC markers and $antenna_nets antenna nets left after the ECO, so the database of the swaps alone is the result"
+  set out [open $report_dir/eco_summary.txt a]
+  puts $out "routed repair left $total markers and $antenna_nets antenna nets: result is the database of the swaps alone"
+  close $out
+  file copy -force $build_dir/eco_swaps.odb $build_dir/eco.odb
+  exit
 }
 write_db $build_dir/eco.odb

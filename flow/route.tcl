@@ -59,8 +59,8 @@ proc lower_input_hold_budgets {margin_ps} {
 # Timing repair at global route
 # ----------------------------------------------------------------------------
 # Global-route parasitics replace the placement estimate, so slew,
-# capacitance and paths that moved are repaired once more, with the
-# placement's margins. The
+# capacitance and paths that moved are repaired once more. Hold is repaired
+# to ROUTE_HOLD_MARGIN_PS, and the SRAM inputs to SRAM_ROUTE_HOLD_PS. The
 # resizer ends a hold pass as soon as it backs out one buffer, so hold repair
 # is called again for as long as the total hold slack still improves.
 global_route -start_incremental
@@ -68,7 +68,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 for {set round 0} {$round < $::env(HOLD_ROUNDS)} {incr round} {
   set before [sta::total_negative_slack_cmd min]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
   set after [sta::total_negative_slack_cmd min]
   puts [format "route: hold round %d, hold TNS %.1f ps" $round [sta::time_sta_ui $after]]
   if {$after == 0.0 || $after <= $before} break
@@ -79,15 +79,15 @@ set buffers_before [llength [get_cells -quiet hold*]]
 set lowered [lower_input_hold_budgets $::env(PORT_HOLD_MARGIN_PS)]
 for {set round 0} {$round < $::env(HOLD_ROUNDS)} {incr round} {
   set before [sta::total_negative_slack_cmd min]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
   set after [sta::total_negative_slack_cmd min]
   puts [format "route: input hold round %d, hold TNS %.1f ps with input budgets %d ps lower" $round [sta::time_sta_ui $after] $::env(PORT_HOLD_MARGIN_PS)]
   if {$after == 0.0 || $after <= $before} break
 }
 read_tree_constraints
 puts "route: [expr {[llength [get_cells -quiet hold*]] - $buffers_before}] hold buffers for $lowered inputs at $::env(PORT_HOLD_MARGIN_PS) ps more margin"
-lassign [pad_sram_inputs $::env(SRAM_HOLD_MARGIN_PS) $::env(SRAM_SETUP_FLOOR_PS) $::env(SRAM_HOLD_BUFFER) sram_hold_route] sram_buffers sram_short
-puts "route: $sram_buffers buffers at SRAM inputs for $::env(SRAM_HOLD_MARGIN_PS) ps of hold, [llength $sram_short] inputs left short"
+lassign [pad_sram_inputs $::env(SRAM_ROUTE_HOLD_PS) $::env(SRAM_SETUP_FLOOR_PS) $::env(SRAM_HOLD_BUFFER) sram_hold_route] sram_buffers sram_short
+puts "route: $sram_buffers buffers at SRAM inputs for $::env(SRAM_ROUTE_HOLD_PS) ps of hold, [llength $sram_short] inputs left short"
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 check_placement -verbose

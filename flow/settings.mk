@@ -82,6 +82,12 @@ export ROUTE_LAYER_ADJUSTMENT = M2 0.7 M3 0.6 M4 0.4 M5 0.2 M6 0.2 M7 0.1
 export ROUTE_THREADS          = 12
 export ROUTE_TIMEOUT_S        = 14400
 export HOLD_ROUNDS            = 5
+# Hold margins at global route are the ECO's on the extracted database plus
+# the drift from global route to extraction (run port_hold: hold at the
+# fast corner 4.6 ps at global route and 2.4 ps extracted), so that the ECO
+# rarely needs new cells.
+export ROUTE_HOLD_MARGIN_PS   = 16
+export SRAM_ROUTE_HOLD_PS     = 26
 export ROUTE_ITERATIONS       = 64
 # 1: what flavour swaps leave failing is repaired with new cells and routed
 # again. 0: the ECO stage stops after the swaps. Only the nets without wires
@@ -98,6 +104,9 @@ export PORT_HOLD_MARGIN_PS    = 20
 export ECO_HOLD_MARGIN_PS     = 12
 # Time given to the flavour swaps before the repair with routing takes over.
 export ECO_SWAP_LIMIT_S       = 900
+# Router passes of the ECO. Each pass covers the whole die (about 20 minutes
+# on 12 threads).
+export ECO_ROUTE_ITERATIONS   = 4
 # SRAM inputs hold a larger margin (specification, sizes and margins), given
 # by buffers at the pins at global route and in the ECO. Pins with less setup
 # slack than the floor are left to the resizer.
