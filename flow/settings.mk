@@ -90,12 +90,16 @@ export ROUTE_HOLD_MARGIN_PS   = 16
 export SRAM_ROUTE_HOLD_PS     = 26
 export ROUTE_ITERATIONS       = 64
 # 1: what flavour swaps leave failing is repaired with new cells and routed
-# again. 0: the ECO stage stops after the swaps. Only the nets without wires
-# keep route guides for the router (flow/eco.tcl): with the guides of every
-# net kept, a repair of one hold path on the routed database of run rebuild
-# made the router pass over the whole die, and it did not converge (727,
-# 700 and 699 markers after its first three passes).
-export ECO_ROUTE              = 1
+# again, and only the nets without wires keep route guides for the router
+# (flow/eco.tcl). 0: the ECO stage stops after the swaps. The routed repair
+# does not converge yet. With the guides of every net kept, a repair of one
+# hold path on the routed database of run rebuild made the router pass over
+# the whole die (727, 700 and 699 markers after three passes). With only the
+# unrouted nets' guides (10,866 against 766,565) it took 4 GB instead of
+# 30, but on the database of run port_hold its first pass still went from
+# 0 markers at 20% of the die to 683 at 30% and 1,112 at 60% (record
+# eco_route), so it was stopped.
+export ECO_ROUTE              = 0
 # Extra hold margin of paths from inputs at global route, on top of
 # HOLD_MARGIN_PS (flow/route.tcl, lower_input_hold_budgets). Global
 # route put one scan_in path 21 ps better than extraction (run rebuild).
