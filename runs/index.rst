@@ -94,3 +94,13 @@ macros, fill and taps.
      - 0
      - 0 router markers; drc 3 of 3, lvs 7 of 7
      - 12,462
+   * - ``eco_route``: routed hold ECO on the database of run ``port_hold``
+     - ``07fb1f6`` scripts on the ``ef940d7`` database
+     - ECO repair before routing; router stopped in its first pass
+     - 82,426
+     - 11.4
+     - 0.0
+     - 12.0 (before routing)
+     - 
+     - 1,112 router markers at 60% of the first pass
+     - 
