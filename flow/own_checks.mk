@@ -12,7 +12,7 @@ OWN_CHAINS    = build/flow/reports/chains.txt
 OWN_SYNTH     = build/flow/synth.v
 OWN_NETLIST   = $(or $(NETLIST),$(firstword $(wildcard build/flow/final.v) build/flow/place.v))
 OWN_TIMEOUT   = timeout 1200
-OWN_CHECKS    = scan_shift xprop clock_tree slvt_share port_latency
+OWN_CHECKS    = scan_shift xprop clock_tree hold_margin slvt_share port_latency
 
 .PHONY: own-checks own-checks-bad
 
@@ -22,6 +22,7 @@ OWN_CHECKS    = scan_shift xprop clock_tree slvt_share port_latency
 OWN_RUN_scan_shift        = NETLIST=$(OWN_NETLIST) CHAINS=$(OWN_CHAINS) python3 scripts/check_scan_shift.py
 OWN_RUN_xprop             = NETLIST=$(OWN_SYNTH) python3 scripts/check_xprop.py
 OWN_RUN_clock_tree        = python3 scripts/check_clock_tree.py
+OWN_RUN_hold_margin       = python3 scripts/check_hold_margin.py
 OWN_RUN_slvt_share        = NETLIST=$(OWN_NETLIST) python3 scripts/check_slvt_share.py
 OWN_RUN_port_latency      = python3 scripts/check_port_latency.py
 
@@ -32,6 +33,8 @@ OWN_BAD_xprop             = python3 $(OWN_CASES)/drop_reset.py $(OWN_SYNTH) $(OW
                             NETLIST=$(OWN_BAD)/xprop_noreset.v WORK=$(OWN_BAD)/xprop python3 scripts/check_xprop.py
 OWN_BAD_clock_tree        = WORK=$(OWN_BAD)/clock_tree python3 scripts/check_clock_tree.py \
                             --limits $(OWN_CASES)/clock_tree_limits.txt
+OWN_BAD_hold_margin       = WORK=$(OWN_BAD)/hold_margin python3 scripts/check_hold_margin.py \
+                            --limits $(OWN_CASES)/hold_margin_limits.txt
 OWN_BAD_slvt_share        = NETLIST=$(OWN_CASES)/slvt_bad.v python3 scripts/check_slvt_share.py
 OWN_BAD_port_latency      = python3 scripts/check_port_latency.py --log $(OWN_CASES)/workload_latency_57.log
 

@@ -10,6 +10,7 @@ proves nothing about the input.
 | `scan_shift`   | scan netlist with a cut link | `break_chain.py` ties the scan input of the middle flop of chain 3 low | chain 3 misses the pattern |
 | `xprop`        | synthesized netlist         | `drop_reset.py` gives the `axil_bvalid` flop its next state without the reset | `axil_bvalid` unknown after reset |
 | `clock_tree`   | `clock_tree_limits.txt`     | limits of 0 ps for skew and for the difference of the trees' mean insertion delays | every skew and difference over its limit |
+| `hold_margin`  | `hold_margin_limits.txt`    | margins of 500 ps at every endpoint and at the SRAM inputs, over the fast corner's 889 ps period | both modes under both margins |
 | `slvt_share`   | `slvt_bad.v`                | three SLVT cells in ten, beside tap, fill and decap cells that are not counted | 30% over the 28% limit |
 | `port_latency` | `workload_latency_57.log`   | the workload log with its latency changed from 56 to 57 cycles | 57 against the specified 56 |
 
