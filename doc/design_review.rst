@@ -12,7 +12,7 @@ the bench run, assertion or flow run that covers it. The status column says
 whether that coverage has been run and passed. Bench results are from
 ``tb/run.sh all`` (assertions on) and ``signoff run --only bench`` at commit
 ``f920cb4``, placement results from the run ``place_r4``, and routed-layout
-results from the run ``port_hold``.
+results from the run ``gate_aim``.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -71,7 +71,7 @@ results from the run ``port_hold``.
      - moderate
      - The current column is registered in enough copies, and the step sign is duplicated.
      - signoff fanout check (limit 24) on the synthesized and routed netlists
-     - passed: no fanout item fails in sign-off's ``electrical`` check on the routed netlist (run ``port_hold``)
+     - passed: no fanout item fails in sign-off's ``electrical`` check on the routed netlist (run ``gate_aim``)
    * - 9
      - A one-cycle event from ``clk`` is missed by ``axil_clk`` half the time.
      - moderate
@@ -83,7 +83,7 @@ results from the run ``port_hold``.
      - moderate
      - With ``scan_mode`` at 1 the SoC bypasses its divider, as the integration notes state; lockup latches at the crossings.
      - scan shift simulation of every chain with both clocks at 100 MHz
-     - passed on the final netlist (own check ``scan_shift``, 8 chains, 15,501 flops, both clocks at 100 MHz, run ``port_hold``)
+     - passed on the final netlist (own check ``scan_shift``, 8 chains, 15,501 flops, both clocks at 100 MHz, run ``gate_aim``)
    * - 11
      - A search clock gate that follows the search line closes before blocks 46 and 47 are selected.
      - moderate
@@ -113,7 +113,7 @@ results from the run ``port_hold``.
      - serious
      - Each reset passes through two plain flops in each receiving domain, so assertion is synchronized too and fully timed.
      - bench ``test=axil_reset`` (reset in mid-stripe); signoff crossings check of the reset synchronizers
-     - passed: bench, and sign-off's ``crossings`` check on the final netlist (4 of 4 items on the layout of run ``port_hold``; the func-mode synchronizer entry of both reset ports is checked, the shift-mode entry is listed with its reason and not verified by the tool)
+     - passed: bench, and sign-off's ``crossings`` check on the final netlist (4 of 4 items on the layout of run ``gate_aim``; the func-mode synchronizer entry of both reset ports is checked, the shift-mode entry is listed with its reason and not verified by the tool)
    * - 16
      - The plan did not say whether the neighbouring taps of the three-tap SAD use their own block's vector or the centre pixel's, so model and RTL could differ at every block boundary.
      - moderate

@@ -86,20 +86,20 @@ cycles.
 3. Results
 ==========
 
-The figures in this section come from the working tree on top of commit
-``b48dcd3``, in which the RTL is unchanged and the bench, the specification
-and this document carry the changes for the white-box checks. Two runs were
-made on it:
+The bench with its white-box checks was committed as ``a4241c9``; the RTL
+is that of RTL freeze. The figures in this section come from two runs made
+on its content before that commit:
 
 * ``tb/run.sh all`` (Verilator, assertions and white-box checks on),
 * ``signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants -j 4``.
 
-All eight runs pass in both. The sign-off run passed every group it ran
+All eight runs pass in both. The continuous integration runs both on every
+push (``make test`` and ``make sim CASE=all``, passed at commit ``86b8314``). The sign-off run passed every group it ran
 (``SIGNOFF PARTIAL``, since the other groups were left out). The workload run
 gives 1.0000 pixels a cycle and a port latency of 56 cycles in every checked
 row. The table below gives the sign-off figures.
 
-.. list-table:: Sign-off figures, working tree on ``b48dcd3``
+.. list-table:: Sign-off figures of the bench at ``a4241c9``
    :header-rows: 1
 
    * - Figure
@@ -149,7 +149,9 @@ expected 0``), so the mutant shows as soon as an entry waits behind another.
 =============
 
 * The white-box checks name nets inside the design. They run only with
-  ``tb/run.sh``, which defines ``TNR_WHITE_BOX``. The sign-off rules forbid a
+  ``tb/run.sh`` (``make sim``, in the continuous integration, and the own
+  check ``port_latency``, which runs the workload), which defines
+  ``TNR_WHITE_BOX``. The sign-off rules forbid a
   bench that reaches inside the design, and its netlists lack these names, so
   the sign-off runs of the bench (``bench``, ``coverage``, ``mutants`` and
   ``gatesim``) build it without them. Each run of the bench says which build

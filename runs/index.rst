@@ -104,3 +104,13 @@ macros, fill and taps.
      - 
      - 1,112 router markers at 60% of the first pass
      - 
+   * - ``gate_aim``: aimed gated groups, hold margins at global route, whole flow from an empty build folder, full sign-off
+     - ``c52d52e`` (see record)
+     - GDS, hand-off views and a whole sign-off run (SIGNOFF PASS; own checks ``clock_tree`` and ``hold_margin`` fail)
+     - 84,584
+     - 18.5
+     - 0.0
+     - 5.8
+     - 0
+     - 0 router markers; drc 3 of 3, lvs 7 of 7
+     - 12,635

@@ -9,15 +9,15 @@ reference by a gain from its local difference energy and a noise-variance
 table. Five 256x64 SRAMs hold the line buffers and one 256x32 SRAM holds the
 table. The specification is in `doc/` (reStructuredText).
 
-![routed layout, cells only](runs/port_hold_layout.png)
+![routed layout, cells only](runs/gate_aim_layout.png)
 
 ## Targets and results
 
-The figures below come from the run `port_hold` (`runs/port_hold.rst`): the
-whole flow of commit `ef940d7` from an empty build folder with
-`make signoff SIGNOFF_ARGS=--record`, then the sign-off step again on the same
-layout with the pending list that this run left (the hold rows that no
-longer fail removed). Sign-off figures are from `signoff run signoff/tnr.toml`
+The figures below come from the run `gate_aim` (`runs/gate_aim.rst`): the
+whole flow from an empty build folder with `make signoff
+SIGNOFF_ARGS=--record`, equal to a run at commit `c52d52e` (the make process
+was started again twice at a stage boundary to read new settings; the record
+gives the details). Sign-off figures are from `signoff run signoff/tnr.toml`
 (the machine's `signoff`, version 1.6d): SS, TT and FF, both modes,
 parasitics extracted from the routed layout, 5% derate. The SRAMs have
 typical-only Liberty views and no layout, so every timing figure that
@@ -25,60 +25,64 @@ crosses an SRAM pin, and the power and IR-drop figures, are estimates.
 
 | Target (specification) | Value | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps | setup slack +11.4 ps at SS (+235 ps TT, +279 ps FF), func mode; shift mode passes | sign-off, run `port_hold` |
-| AXI4-Lite clock | 1778 ps, clk / 2 | inside the same setup figure; paths between the clocks timed as related | sign-off, run `port_hold` |
-| hold | 8 ps uncertainty | met at every endpoint in both modes: +20.6 ps SS, +12.3 ps TT, +2.4 ps FF (the FF figure at an SRAM data input: estimate) | sign-off, run `port_hold` |
-| clock trees | port registers near the mean; own target: skew within 30 ps at typical, trees balanced | sign-off `clocks` passes (port skew 23.8 ps at SS against 44.5 ps, clock-pin slew 39.6 ps); own check: see Status | sign-off and own check `clock_tree`, run `port_hold` |
-| throughput | at least 1.0 pixel a cycle | 1.0000 over whole block rows | sign-off `bench`, goal `bench_pixels_per_cycle`, run `port_hold` |
-| latency, current-buffer read to registered output | at most 25 cycles, fixed | 23 cycles; port latency 56 cycles, constant in every checked row | own check `port_latency` and sign-off `bench`, run `port_hold` |
-| size | not a target (cells by unit in specification 8.2) | 63,812 after synthesis (sign-off `size` passes, limit 100,000); 82,224 routed, 60.4% utilization | sign-off, run `port_hold` |
-| SLVT share | at most 28% | 3.2% of the routed cells | flow report and own check `slvt_share`, run `port_hold` |
-| outline (frozen) | 2:1, 54% utilization at the floorplan | 239.76 x 119.88 um, core 235.44 x 115.56 um, 54.3% | run `place_r4`; specification 8.2 |
-| scan | 8 balanced chains, 100 MHz shift | 8 chains, 15,501 flops, one lockup latch; every chain shifts with both clocks at 100 MHz on the final netlist | own check `scan_shift`, run `port_hold` |
-| no unknown control output after reset | four-state simulation | 10 control outputs known in every cycle from cycle 4 after reset | own check `xprop` on the synthesized netlist, run `port_hold` |
-| fanout | at most 24 loads | no violation (sign-off `electrical`, fanout items) | sign-off, run `port_hold` |
-| ports | a buffer or pad at every port | every port but the clocks has a `BUFx2` of its own (sign-off `electrical` passes, 19 of 19 items) | sign-off, run `port_hold` |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, no antenna violation | run `port_hold` |
-| static IR drop | at most 3% a rail | 1.58% VSS, 1.53% VDD (10.7 mV) from the M8 straps' feed points (estimate: SRAM powers of the limits) | sign-off `ir`, run `port_hold` |
-| power | not a target | 59.7 mW on the workload at 889 ps (estimate) | sign-off `power`, run `port_hold` |
-| netlist against RTL | proof | `rtl` proves the final netlist against the RTL (279 of 47,463 points on random cycles, as the check allows); `equiv` proves it against the synthesized netlist | sign-off, run `port_hold` |
-| bench, coverage, mutants | pass; 90% of lines and branches; 85% of 30 and 70% of 20 control mutants | bench 12 of 12 items; lines 99.0%, branches 97.9%; mutants 90% and 100%; gate-level bench on both netlists passes | sign-off, run `port_hold` |
-| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,256 s at commit `fb4f35b` (model self-test, `make test` with coverage, flow through global placement with the floorplan check, early sign-off); later commits change the README only | `bash .ci/run` |
+| core clock at SS, 0.63 V, 100 C | 889 ps | setup slack +18.5 ps at SS (+218 ps TT, +267 ps FF), func mode; shift mode passes | sign-off, run `gate_aim` |
+| AXI4-Lite clock | 1778 ps, clk / 2 | inside the same setup figure; paths between the clocks timed as related | sign-off, run `gate_aim` |
+| hold | 8 ps uncertainty | met at every endpoint in both modes: +26.1 ps SS, +16.1 ps TT, +5.8 ps FF | sign-off, run `gate_aim` |
+| hold margin (8.5) | 10 ps at FF, 20 ps at SRAM inputs | +5.8 ps at FF (`u_ref_buffer.fifo[119]_reg/D`); SRAM inputs +16.6 ps (estimate): missed, see Status | own check `hold_margin`, run `gate_aim` |
+| clock trees (8.4) | skew within 30 ps at typical, trees' means within 30 ps | sign-off `clocks` passes (port skew 14.3 ps at SS against 44.5 ps, clock-pin slew 42.1 ps); own check: 36.0 ps of `clk` skew at typical, missed; means 20.4 ps apart | sign-off and own check `clock_tree`, run `gate_aim` |
+| throughput | at least 1.0 pixel a cycle | 1.0000 over whole block rows | sign-off `bench`, goal `bench_pixels_per_cycle`, run `gate_aim` |
+| latency, current-buffer read to registered output | at most 25 cycles, fixed | 23 cycles; port latency 56 cycles, constant in every checked row | own check `port_latency` and sign-off `bench`, run `gate_aim` |
+| size | not a target (cells by unit in specification 8.2) | 63,812 after synthesis (sign-off `size` passes, limit 100,000); 84,584 routed, 61.0% utilization | sign-off, run `gate_aim` |
+| SLVT share | at most 28% | 3.6% of the routed cells | flow report and own check `slvt_share`, run `gate_aim` |
+| outline (frozen) | 239.76 x 119.88 um, die area at most 28,743 um2 | 239.76 x 119.88 um (28,742.4 um2), core 235.44 x 115.56 um; goal `die_area_um2` passes | sign-off `goals`, run `gate_aim`; specification 8.2 |
+| scan | 8 balanced chains, 100 MHz shift | 8 chains, 15,501 flops, one lockup latch; every chain shifts with both clocks at 100 MHz on the final netlist | own check `scan_shift`, run `gate_aim` |
+| no unknown control output after reset | four-state simulation | 10 control outputs known in every cycle from cycle 4 after reset | own check `xprop` on the synthesized netlist, run `gate_aim` |
+| fanout | at most 24 loads | no violation (sign-off `electrical`, fanout items) | sign-off, run `gate_aim` |
+| ports | a buffer or pad at every port | every port but the clocks has a `BUFx2` of its own (sign-off `electrical` passes, 19 of 19 items) | sign-off, run `gate_aim` |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, no antenna violation | run `gate_aim` |
+| static IR drop | at most 3% a rail | 1.58% (11.1 mV) from the M8 straps' feed points (estimate: SRAM powers of the limits) | sign-off `ir`, run `gate_aim` |
+| power | not a target | 59.9 mW on the workload at 889 ps (estimate) | sign-off `power`, run `gate_aim` |
+| netlist against RTL | proof | `rtl` proves the final netlist against the RTL; `equiv` proves it against the synthesized netlist | sign-off, run `gate_aim` |
+| bench, coverage, mutants | pass; 90% of lines and branches; 85% of 30 and 70% of 20 control mutants | bench 12 of 12 items; lines 99.0%, branches 97.9%; mutants 90% and 100% (three survivors, each caught or shown equivalent by the bench's white-box checks, which sign-off does not build); gate-level bench on both netlists passes | sign-off, run `gate_aim`; `make sim` |
+| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,724 s at commit `86b8314`, on a machine shared with the flow (model self-test, `make test` with coverage, the white-box bench, flow through global placement with the floorplan check, early sign-off) | `bash .ci/run` |
 
 ## Status
 
 RTL freeze is declared (specification 9), with the frozen outline of
-specification 8.2; coverage is part of the test command from freeze on.
+specification 8.2, which the locked limits now hold as a goal.
 
-Signed off: run `port_hold` (commit `ef940d7`, the whole flow from an empty
-build folder) gives SIGNOFF PASS at level `tnr`, 28 groups passed, both
-modes, SS, TT and FF (`runs/port_hold.rst`). The first sign-off run of
-`make signoff` failed only on the six stale pending rows of the hold miss of
-run `rebuild`, which no longer failed; with those rows removed, the same
-sign-off command on the same layout passed.
+Not signed off. Run `gate_aim` gives SIGNOFF PASS at level `tnr` (28 groups
+passed, both modes, SS, TT and FF), but two of the project's own checks
+fail, so the design is not signed off in the specification's sense. Both
+stand in `signoff/pending` with their best figure and cause:
 
-Closed: the specification, interface and schedule; the bit-exact reference
-model and its cases; the full-size RTL at `SEARCH_RANGE` 4; the bench with
-coverage and mutants above their bars; constraints of both modes; the flow
-from synthesis to GDS and hand-off views under `make`, from an empty build
-folder, with a saved database after each stage; synthesis that keeps the
-RTL's register names; a buffer at every port; clock trees balanced between
-the gated groups, the free tree and `axil_clk`; detailed routing with no
-marker, drc and lvs; setup and hold in both modes at SS, TT and FF (the
-input paths get 20 ps more hold margin at global route, which closed the
-`scan_in[0]` miss of run `rebuild`); IR drop; the own checks for scan shift,
+* own check `clock_tree`: 36.0 ps of `clk` skew at typical against the
+  30 ps of specification 8.4 (best 35.9 ps, run `port_hold`). Three
+  attempts at the tree missed it (`runs/gate_aim.rst`). At the slow corner
+  the registers now spread over 39.3 ps (45.2 ps in run `port_hold`); SRAM
+  clock pins, early small gated groups and the late `u_mv_store` gates set
+  the ends.
+* own check `hold_margin`: +5.8 ps of hold at FF against the 10 ps of
+  specification 8.5, and +16.6 ps at the SRAM inputs against 20 ps. The
+  margins are given at global route and by the ECO's flavour swaps; the
+  routed ECO that would add buffers does not converge
+  (`runs/eco_route.rst`), so `ECO_ROUTE` is 0.
+
+Closed: the specification as built (`SEARCH_RANGE` 4, 45 offsets, cells by
+unit); the bit-exact reference model and its cases; the full-size RTL; the
+bench with coverage and mutants above their bars, with white-box checks for
+the clock-gating, vector-store and write-FIFO rules; constraints of both
+modes; the flow from synthesis to GDS and hand-off views under `make`, from
+an empty build folder, with a saved database after each stage; a buffer at
+every port; detailed routing with no marker, drc and lvs; setup and hold in
+both modes at SS, TT and FF; IR drop; the own checks for scan shift,
 four-state reset, SLVT share and port latency.
 
-Open (in `signoff/pending`):
-
-* own check `clock_tree`: 35.9 ps of `clk` skew at typical against the
-  project's own target of 30 ps (not a limit of the specification); the two
-  trees' means are 13.5 ps apart. Sign-off's `clocks` group passes.
-
-Known weaknesses: hold at FF has +2.4 ps, at an SRAM data input whose timing
-rests on the typical-only view; the routed ECO (`ECO_ROUTE = 1`) is off,
-since its detailed route did not converge on the routed database of run
-`rebuild` (this run needed no ECO).
+Known weaknesses: the hold figures at SRAM pins rest on the typical-only
+views. The routed ECO (`ECO_ROUTE = 1`) stops on router markers and falls
+back to the swaps alone; its cause is not isolated. The own check
+`hold_margin` reads +11.4 ps in shift mode where sign-off reads +5.8 ps;
+only the func-mode figure, which equals sign-off's, is relied on.
 
 The design is flat, so there is one sign-off level and no flat timing across
 a hierarchy.
