@@ -97,7 +97,7 @@ a hierarchy.
 | `tests/cases/` | generated bench cases (committed with their generator) and the floorplan check's bad input |
 | `constraints/` | SDC of the `func` and `shift` modes (ps, fF) |
 | `flow/` | Yosys and OpenROAD Tcl scripts, one per stage, and their settings |
-| `scripts/` | the project's own checks (floorplan and scan targets) |
+| `scripts/` | the project's own checks (floorplan, scan, four-state reset, clock tree, hold margin, SLVT share, port latency) and two diagnostics: cells by unit (`unit_cells.tcl`) and clock arrivals by gate group (`clock_groups.tcl`, `clock_groups.py`) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, schedule, interface, integration notes, design review |
 | `runs/` | run table and run records with report excerpts and pictures |
@@ -117,7 +117,7 @@ a sign-off.
 | `make test` | the test command: `signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants` |
 | `make model-test` | reference model self-test |
 | `make cases` | regenerate the bench cases from the model |
-| `make sim CASE=name` | build the bench with Verilator (assertions on) and run one case or `all` |
+| `make sim CASE=name` | build the bench with Verilator (assertions and white-box checks on) and run one case or `all` |
 | `make synth`, `make floorplan`, `make place` | flow stages, each with its checkpoint in `build/flow/` |
 | `make ci-flow` | synthesis through global placement with the flow's checks and the floorplan check |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees, routing, the timing ECO with filler, and the final database, GDS and SPEF |
