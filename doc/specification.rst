@@ -660,10 +660,12 @@ inputs therefore hold another 10 ps, a fifth of that requirement.
 
 The margins are given by the repair steps of the flow, not by the
 constraints, whose hold uncertainty stays at 8 ps. Hold is repaired to 15 ps
-after the clock tree and to 10 ps at global route (30 ps for paths from
-inputs), the SRAM inputs get buffers at their pins at global route, and the
-routed ECO repairs the extracted database to 12 ps at every endpoint and
-20 ps at the SRAM inputs.
+after the clock tree and to 16 ps at global route (36 ps for paths from
+inputs), and the SRAM inputs get buffers at their pins at global route up
+to 26 ps. These figures add the drift from global route to extraction to
+the margins. On the extracted database the ECO swaps threshold-voltage
+flavours towards 12 ps at every endpoint. A routed ECO that adds buffers
+there is not yet in use.
 
 9. RTL freeze
 =============
