@@ -44,7 +44,7 @@ crosses an SRAM pin, and the power and IR-drop figures, are estimates.
 | power | not a target | 59.9 mW on the workload at 889 ps (estimate) | sign-off `power`, run `gate_aim` |
 | netlist against RTL | proof | `rtl` proves the final netlist against the RTL; `equiv` proves it against the synthesized netlist | sign-off, run `gate_aim` |
 | bench, coverage, mutants | pass; 90% of lines and branches; 85% of 30 and 70% of 20 control mutants | bench 12 of 12 items; lines 99.0%, branches 97.9%; mutants 90% and 100% (three survivors, each caught or shown equivalent by the bench's white-box checks, which sign-off does not build); gate-level bench on both netlists passes | sign-off, run `gate_aim`; `make sim` |
-| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,724 s at commit `86b8314`, on a machine shared with the flow (model self-test, `make test` with coverage, the white-box bench, flow through global placement with the floorplan check, early sign-off) | `bash .ci/run` |
+| CI from a clean clone, empty HOME | well inside 180 minutes | passed in 1,331 s at commit `28f9eb7` (model self-test, `make test` with coverage, the white-box bench, flow through global placement with the floorplan check, early sign-off); later commits change the README and the specification only | `bash .ci/run` |
 
 ## Status
 
