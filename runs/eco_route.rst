@@ -13,7 +13,8 @@ endpoint and 20 ps at the SRAM inputs, on the extracted database, where run
 ``port_hold`` had left +2.4 ps at the fast corner at
 ``u_cur_buffer.u_cur1.u_macro/wd_in[2]``. The run was stopped during the
 router's first pass, so the stage wrote no database and no sign-off ran on
-it.
+it. The record has no layout picture for the same reason: the layout is that
+of run ``port_hold`` (``port_hold_layout.png``).
 
 Cause
 -----
