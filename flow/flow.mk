@@ -18,7 +18,7 @@ FLOW_STAMPS  = $(FLOW_BUILD)/stamps
 OPENROAD     = timeout 7200 openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS        = timeout 7200 yosys
 
-.PHONY: synth floorplan place cts route eco final handoff signoff check-gds-bad ci-flow check-floorplan check-floorplan-bad flow-libs FORCE
+.PHONY: synth floorplan place cts route eco final handoff views signoff check-gds-bad ci-flow check-floorplan check-floorplan-bad flow-libs FORCE
 
 # ----------------------------------------------------------------------------
 # Run-time copies of the kit's Liberty
@@ -203,20 +203,34 @@ check-gds-bad: $(FLOW_BUILD)/final.odb
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, abstract LEF, netlist, SPEF and SDC of the final database, and a
+# Stand-alone SDC of both modes, then GDS, abstract LEF, netlist, SPEF and a
 # Liberty timing view for each corner, each written in a session of its own.
-HANDOFF_DIR = build/handoff
+# The small views that integration takes are kept under version control in
+# views/, and sign-off holds them equal to these ([[rebuilt]]).
+HANDOFF_DIR   = build/handoff
+VIEWS_DIR     = views
+VIEWS_SMALL   = tnr.lef tnr_slow.lib tnr_fast.lib tnr_func.sdc tnr_shift.sdc
+VIEWS_LARGE   = tnr.gds tnr.v tnr_slow.spef tnr_fast.spef
 
 handoff: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	$(call run_stage,handoff_sdc_func,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=func $(OPENROAD) flow/handoff_sdc.tcl)
+	$(call run_stage,handoff_sdc_shift,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=shift $(OPENROAD) flow/handoff_sdc.tcl)
 	$(call run_stage,handoff_slow,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl)
 	$(call run_stage,handoff_fast,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl)
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/tnr.gds
 	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/tnr.v
 	cp $(FLOW_BUILD)/final_slow.spef $(HANDOFF_DIR)/tnr_slow.spef
 	cp $(FLOW_BUILD)/final_fast.spef $(HANDOFF_DIR)/tnr_fast.spef
-	cp constraints/tnr_func.sdc constraints/tnr_shift.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	cd $(HANDOFF_DIR) && { for view in $(VIEWS_SMALL) $(VIEWS_LARGE); do \
+	  printf '%s  %12d  %s\n' "$$(sha256sum $$view | cut -c1-64)" "$$(stat -c %s $$view)" "$$view"; done; } > manifest.txt
+	@cat $(HANDOFF_DIR)/manifest.txt
+
+# Renews the committed small views from the last hand-off.
+views:
+	@test -f $(HANDOFF_DIR)/manifest.txt || { echo "views: run make handoff first"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_SMALL)) $(VIEWS_DIR)/
 
 # ----------------------------------------------------------------------------
 # Sign-off

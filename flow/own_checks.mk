@@ -12,7 +12,9 @@ OWN_CHAINS    = build/flow/reports/chains.txt
 OWN_SYNTH     = build/flow/synth.v
 OWN_NETLIST   = $(or $(NETLIST),$(firstword $(wildcard build/flow/final.v) build/flow/place.v))
 OWN_TIMEOUT   = timeout 1200
-OWN_CHECKS    = scan_shift xprop clock_tree hold_margin slvt_share port_latency
+OWN_HANDOFF   = build/handoff
+OWN_CHECKS    = scan_shift xprop clock_tree hold_margin slvt_share port_latency \
+                readback_netlist readback_lef readback_gds readback_liberty
 
 .PHONY: own-checks own-checks-bad
 
@@ -25,6 +27,10 @@ OWN_RUN_clock_tree        = python3 scripts/check_clock_tree.py
 OWN_RUN_hold_margin       = python3 scripts/check_hold_margin.py
 OWN_RUN_slvt_share        = NETLIST=$(OWN_NETLIST) python3 scripts/check_slvt_share.py
 OWN_RUN_port_latency      = python3 scripts/check_port_latency.py
+OWN_RUN_readback_netlist  = python3 scripts/check_readback.py netlist
+OWN_RUN_readback_lef      = python3 scripts/check_readback.py lef
+OWN_RUN_readback_gds      = python3 scripts/check_readback.py gds
+OWN_RUN_readback_liberty  = python3 scripts/check_readback.py liberty
 
 OWN_BAD_scan_shift        = python3 $(OWN_CASES)/break_chain.py $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_BAD)/scan_broken.v && \
                             NETLIST=$(OWN_BAD)/scan_broken.v CHAINS=$(OWN_CHAINS) WORK=$(OWN_BAD)/scan_shift \
@@ -37,6 +43,18 @@ OWN_BAD_hold_margin       = WORK=$(OWN_BAD)/hold_margin python3 scripts/check_ho
                             --limits $(OWN_CASES)/hold_margin_limits.txt
 OWN_BAD_slvt_share        = NETLIST=$(OWN_CASES)/slvt_bad.v python3 scripts/check_slvt_share.py
 OWN_BAD_port_latency      = python3 scripts/check_port_latency.py --log $(OWN_CASES)/workload_latency_57.log
+OWN_BAD_readback_netlist  = python3 $(OWN_CASES)/bad_views.py netlist $(OWN_HANDOFF)/tnr.v $(OWN_BAD)/tnr_missing_cell.v && \
+                            READBACK_VIEW=$(OWN_BAD)/tnr_missing_cell.v WORK=$(OWN_BAD)/readback_netlist \
+                            python3 scripts/check_readback.py netlist
+OWN_BAD_readback_lef      = python3 $(OWN_CASES)/bad_views.py lef $(OWN_HANDOFF)/tnr.lef $(OWN_BAD)/tnr_vdd_m8.lef && \
+                            READBACK_VIEW=$(OWN_BAD)/tnr_vdd_m8.lef WORK=$(OWN_BAD)/readback_lef \
+                            python3 scripts/check_readback.py lef
+OWN_BAD_readback_gds      = python3 $(OWN_CASES)/bad_views.py gds $(OWN_HANDOFF)/tnr.gds $(OWN_BAD)/tnr_stray_shape.gds && \
+                            READBACK_VIEW=$(OWN_BAD)/tnr_stray_shape.gds WORK=$(OWN_BAD)/readback_gds \
+                            python3 scripts/check_readback.py gds
+OWN_BAD_readback_liberty  = python3 $(OWN_CASES)/bad_views.py liberty $(OWN_HANDOFF)/tnr_slow.lib $(OWN_BAD)/tnr_slow_scaled.lib && \
+                            READBACK_VIEW_SLOW=$(OWN_BAD)/tnr_slow_scaled.lib WORK=$(OWN_BAD)/readback_liberty \
+                            python3 scripts/check_readback.py liberty
 
 # ----------------------------------------------------------------------------
 # Runner
