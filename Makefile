@@ -43,3 +43,4 @@ clean:
 
 -include flow/flow.mk
 -include flow/own_checks.mk
+-include flow/pictures.mk
