@@ -274,7 +274,8 @@ DELAY     = re.compile(r"^(set_input_delay|set_output_delay) -clock (\S+) -refer
 # reference register to the pin by that register's arrival, as the block
 # times it: a late input from the late arrival and an early one from the
 # early arrival, and an output's capture from the early arrival for setup
-# and the late one for hold. The view already holds the block's derates.
+# and the late one for hold. The wrapper sets no derates, since the view's
+# clock-to-output arcs already carry the block's.
 def write_wrapper_sdc(sdc, corner, path):
     with open(sdc) as handle:
         lines = handle.read().splitlines()

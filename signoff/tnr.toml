@@ -94,3 +94,29 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only (interface specificati
 what   = "unread_input"
 names  = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
 reason = "registers are 32-bit words and byte-address bits 1:0 are ignored (interface specification, section 5)"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The small views kept under version control equal the ones that make
+# handoff has just built from the final database.
+
+[[rebuilt]]
+committed = "views/tnr.lef"
+built     = "build/handoff/tnr.lef"
+
+[[rebuilt]]
+committed = "views/tnr_slow.lib"
+built     = "build/handoff/tnr_slow.lib"
+
+[[rebuilt]]
+committed = "views/tnr_fast.lib"
+built     = "build/handoff/tnr_fast.lib"
+
+[[rebuilt]]
+committed = "views/tnr_func.sdc"
+built     = "build/handoff/tnr_func.sdc"
+
+[[rebuilt]]
+committed = "views/tnr_shift.sdc"
+built     = "build/handoff/tnr_shift.sdc"

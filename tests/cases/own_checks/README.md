@@ -13,9 +13,17 @@ proves nothing about the input.
 | `hold_margin`  | `hold_margin_limits.txt`    | margins of 500 ps at every endpoint and at the SRAM inputs, over the fast corner's 889 ps period | both modes under both margins |
 | `slvt_share`   | `slvt_bad.v`                | three SLVT cells in ten, beside tap, fill and decap cells that are not counted | 30% over the 28% limit |
 | `port_latency` | `workload_latency_57.log`   | the workload log with its latency changed from 56 to 57 cycles | 57 against the specified 56 |
+| `readback_netlist` | hand-off netlist with a missing cell | `bad_views.py netlist` renames the cell of the first instance to one that no library holds | one instance without a Liberty cell, and OpenSTA's black-box warning |
+| `readback_lef` | abstract LEF with VDD on M8 | `bad_views.py lef` moves every shape of the `VDD` pin from M7 to M8 | `VDD` not on M7 alone |
+| `readback_gds` | GDS with a stray shape | `bad_views.py gds` adds a 1 um square 1 um beyond the north-east corner of the die | bounding box larger than the die |
+| `readback_liberty` | slow Liberty view scaled | `bad_views.py liberty` multiplies every table of `tnr_slow.lib` by 1.5 | port slacks far from the block's |
 
-The two scripts write their netlists into `build/own/bad/` and never touch the flow's checkpoints. The
+The scripts write their netlists and views into `build/own/bad/` and never touch the flow's checkpoints. The
 cut chain is found in the chain report by its order, and the flop without reset is named on the command
 line of `drop_reset.py` (default `u_axil.write_response_valid_reg`), so both still apply after the
 netlists are rebuilt. The clock tree check needs a database with a built tree to reach its limits, so
 `own-checks-bad` fails while neither `build/flow/cts.odb` nor `build/flow/final.odb` exists.
+
+The read-back checks take their bad views from `build/handoff/`, so they need `make handoff` first.
+`readback_liberty` also fails on the good views (`signoff/pending`), so its bad input shows only that
+the check reads the view it is given.
