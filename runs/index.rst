@@ -114,3 +114,13 @@ macros, fill and taps.
      - 0
      - 0 router markers; drc 3 of 3, lvs 7 of 7
      - 12,635
+   * - ``release_1_0``: release 1.0, whole flow from an empty build folder, hand-off views read back, full sign-off and the release run
+     - ``d4ba083`` (tag ``v1.0``; see record)
+     - GDS, hand-off views, a whole sign-off run and ``--release`` (SIGNOFF PASS in both; own checks ``clock_tree``, ``hold_margin`` and ``readback_liberty`` fail)
+     - 84,584
+     - 18.3
+     - 0.0
+     - 5.8
+     - 0
+     - 0 router markers; drc 3 of 3, lvs 7 of 7
+     - 12,635
