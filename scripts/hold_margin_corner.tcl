@@ -2,19 +2,15 @@
 # hold_margin_corner.tcl : worst hold slack at FF, one mode
 # ============================================================================
 
-set platform_dir $::env(PLATFORM_DIR)
-set lib_dir      $platform_dir/lib/NLDM
-
 # ----------------------------------------------------------------------------
 # Libraries, design and constraints
 # ----------------------------------------------------------------------------
-# The fast corner alone, as sign-off times it.
-source $platform_dir/liberty_suppressions.tcl
-foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_{LVT,SLVT,RVT}_FF_nldm_*.lib*]] {
+# The fast corner alone, as sign-off times it, with the clock gates from the
+# check's own copies of the sequential libraries.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(HOLD_MARGIN_LIBS) {
   read_liberty $lib
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
 read_db $::env(HOLD_MARGIN_DB)
 read_spef $::env(HOLD_MARGIN_SPEF)
 
@@ -31,6 +27,24 @@ set_propagated_clock [all_clocks]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
 puts [format "hold all %.2f %s" $worst [get_full_name [$path pin]]]
+
+# A register clock pin that misses the rising or the falling clock edge has
+# no hold check on that edge, and its endpoints drop out of the figures above
+# without a word. Every register must see both.
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    if {[sta::vertex_worst_arrival_path_rf $vertex $edge min] eq "NULL"} {
+      if {$unclocked < 5} {
+        puts "unclocked [get_full_name $pin] $edge"
+      }
+      incr unclocked
+      break
+    }
+  }
+}
+puts "unclocked $unclocked"
 
 set sram_worst 1e9
 set sram_pin ""
