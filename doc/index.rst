@@ -14,3 +14,4 @@ Vryburg-TNR
    integration
    verification
    design_review
+   releases

@@ -1,0 +1,57 @@
+.. ============================================================================
+.. releases.rst : released versions of the tnr macro
+.. ============================================================================
+
+Releases
+========
+
+1. Release list
+---------------
+
+Each release of the macro is one commit of this repository. Tags are not
+part of a clone, so the commit below identifies a release, and its run
+record gives the figures and the sign-off verdicts.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 8 10 14 34 34
+
+   * - Release
+     - Commit
+     - Run
+     - Changes
+     - Open
+   * - 1.0
+     - ``d4ba083``
+     - ``release_1_0``
+     - First hand-off: GDS, netlist, SPEF at SS and FF, abstract LEF,
+       Liberty views at SS and FF, stand-alone SDC of both modes, and the
+       integration notes. SIGNOFF PASS at level ``tnr`` in ``make signoff``
+       and in the release run on the same build.
+     - Own checks ``clock_tree`` (35.8 ps against 30 ps),
+       ``hold_margin`` (+5.8 ps against 10 ps, SRAM inputs +16.4 ps
+       against 20 ps) and ``readback_liberty`` (input slack up to 37 ps
+       optimistic on the Liberty views). A rebuild of this commit from an
+       empty build folder gives different hand-off views, so ``rebuilt``
+       fails there (section 2).
+
+2. Reproducing a release
+------------------------
+
+A release is rebuilt by ``make signoff`` from a clean checkout of its
+commit with an empty ``build`` folder, and then
+``signoff run signoff/tnr.toml --release`` on the same build. The thread
+counts are fixed in ``flow/settings.mk``.
+
+Release 1.0 does not reproduce exactly. Every stage through global route
+repeats its figures, but detailed routing did not give the same wires in
+every run, and the hand-off views follow the wires. A rebuild gave Liberty
+pin capacitances up to 17% apart and another reference register in both
+SDC, so sign-off's ``rebuilt`` check passed only the LEF. A rebuild of the
+same stage inputs from an empty build folder gave byte-identical
+databases through detailed placement. The clock-tree database differed in
+the orientation of one cell (``_099422_``, MX in the release, R180 in the
+rebuild), set by ``optimize_mirroring`` at the end of the tree stage, and
+detailed routing then began from 13,668 markers where the release had
+13,732. The mirroring step is the first step that does not repeat. It is
+not yet removed, because that changes the released layout.
