@@ -20,13 +20,21 @@ routed layout with its metals.
 
 ## Release 1.0
 
-Release 1.0 is commit `d4ba083`, tagged `v1.0`. Its figures come from run
-`release_1_0` (`runs/release_1_0.rst`): the flow from an empty build folder
-in a clean clone, `make signoff` on a clean clone of `d4ba083` beside the
-project's lock, and then `signoff run signoff/tnr.toml --release` on the
-same build. Both gave SIGNOFF PASS at level `tnr` (30 checks passed, `lock`
-and `rebuilt` among them; frozen, antenna, levels and faults not
-applicable).
+Release 1.0 is commit `d4ba083` (the release list is `doc/releases.rst`).
+Its figures come from run `release_1_0` (`runs/release_1_0.rst`). The run
+built the flow from an empty build folder in a clean clone. It then ran
+`make signoff` beside the project's lock on that build, and
+`signoff run signoff/tnr.toml --release` on the same build. Both gave
+SIGNOFF PASS at level `tnr` (30 checks passed, `lock` and `rebuilt` among
+them; frozen, antenna, levels and faults not applicable).
+
+The release does not reproduce exactly from a clean checkout. A rebuild
+from identical stage inputs matched byte for byte through detailed
+placement. At the clock-tree stage, `optimize_mirroring` oriented one cell
+differently, and the routing and every hand-off view followed that
+difference. Sign-off's `rebuilt` check then passes only the LEF, so
+`make signoff` from a clean checkout of `d4ba083` gives SIGNOFF FAIL
+(`doc/releases.rst`, section 2).
 
 Sign-off figures are from `signoff run signoff/tnr.toml` (the machine's
 `signoff`, version 1.6d): SS, TT and FF, both modes, parasitics extracted
@@ -107,10 +115,16 @@ four-state reset, SLVT share, port latency and the netlist, LEF and GDS
 read-backs.
 
 Known weaknesses: the hold figures at SRAM pins rest on the typical-only
-views. The routed ECO (`ECO_ROUTE = 1`) stops on router markers and falls
-back to the swaps alone; its cause is not isolated. The own check
-`hold_margin` reads +11.5 ps in shift mode where sign-off reads +5.8 ps;
-only the func-mode figure, which equals sign-off's, is relied on. The
+views. A routed ECO that locked every start cell was tried on the release
+build. The router reworked the whole die, taking 48 minutes and 27 GB for
+its first pass, which ended with 897 markers, and the trial was stopped.
+The cause is not isolated, so the ECO stage still only swaps flavours.
+Release 1.1 (hold margin by the ECO, Liberty views from the block's own
+timing, a reproducible build) is not built. Its hand-off work is on branch
+`handoff-views` and is not finished. Since commit
+`d434382` the own check `hold_margin` reads +5.8 ps in shift mode on the
+release build, as sign-off does. Before that it lost the registers behind
+clock gates while scan enable was held high. The
 Liberty read-back also fails on the good views, so its damaged view shows
 only that it reads the view it is given. `runs/signoff.csv` still holds the
 figures of run `gate_aim`, within sign-off's 2% of the release's.
