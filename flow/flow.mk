@@ -15,7 +15,12 @@ export TMPDIR        = /tmp
 
 FLOW_LOGS    = $(FLOW_BUILD)/logs
 FLOW_STAMPS  = $(FLOW_BUILD)/stamps
-OPENROAD     = timeout 7200 openroad -no_init -no_splash -exit -threads $(THREADS)
+# Address-space randomization is turned off for every OpenROAD run. Some of
+# its steps (optimize_mirroring among them) keep objects in hash maps keyed
+# by address, so with randomized addresses their tie-breaks, and with them the
+# layout, could differ between two runs of the same inputs.
+NO_ASLR      = setarch $(shell uname -m) -R
+OPENROAD     = $(NO_ASLR) timeout 7200 openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS        = timeout 7200 yosys
 
 .PHONY: synth floorplan place cts route eco final handoff views signoff check-gds-bad ci-flow check-floorplan check-floorplan-bad flow-libs FORCE
@@ -125,10 +130,10 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts.hash | $(FLOW_LIBS)
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
 $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_LIBS)
-	$(call run_stage,route,timeout $(ROUTE_TIMEOUT_S) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl)
+	$(call run_stage,route,$(NO_ASLR) timeout $(ROUTE_TIMEOUT_S) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.hash | $(FLOW_LIBS)
-	$(call run_stage,eco,timeout $(ROUTE_TIMEOUT_S) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call run_stage,eco,$(NO_ASLR) timeout $(ROUTE_TIMEOUT_S) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.hash | $(FLOW_LIBS)
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
