@@ -48,7 +48,7 @@ read_tree_constraints
 
 # The scan enable stays free, as in every flow stage, so that shift paths
 # are judged and repaired too. A path fails below the specification's hold
-# margins (ECO_HOLD_MARGIN_PS at every endpoint, SRAM_HOLD_MARGIN_PS at the
+# margins (ECO_HOLD_MARGIN_PS at every endpoint, ECO_SRAM_HOLD_PS at the
 # SRAM inputs) or below zero setup slack.
 proc sram_hold_worst {} {
   set worst 1e9
@@ -65,7 +65,7 @@ proc failing {} {
   set setup [sta::worst_slack_scene [sta::find_scene slow] max]
   set hold  [expr {min([sta::worst_slack_scene [sta::find_scene fast] min], [sta::worst_slack_scene [sta::find_scene slow] min])}]
   return [expr {$setup < 0.0 || [sta::time_sta_ui $hold] < $::env(ECO_HOLD_MARGIN_PS) \
-    || [sram_hold_worst] < $::env(SRAM_HOLD_MARGIN_PS)}]
+    || [sram_hold_worst] < $::env(ECO_SRAM_HOLD_PS)}]
 }
 write_timing_summary $report_dir/eco_before_timing.txt "routed, extracted, before the ECO"
 report_checks -path_delay max -scenes slow -group_path_count 20 -digits 1 > $report_dir/eco_before_setup_paths.txt
@@ -244,32 +244,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getPlacementStatus]]
 }
 
-# The swaps alone keep every wire. Their database, with fillers, is the
-# stage's result if the router leaves markers on the repaired one.
-filler_placement $::env(FILL_CELLS)
-write_db $build_dir/eco_swaps.odb
-remove_fillers
 global_route -start_incremental
 
-# Threshold-voltage swaps come first: the L, SL and R flavours of a cell have
-# the same footprint and pins, so a swapped cell stays where it is and its
-# neighbours are not legalised again. Only what they leave goes to the full
-# repair, whose new and resized cells need room. (Inside the incremental
-# global route a swap still drops its nets' wires, 172 nets for 45 swaps and
-# 9 hold buffers in a trial on the routed database of run full_pass, so the
-# router completes those nets too.)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_iterations $::env(REPAIR_MAX_ITERATIONS) -sequence vt_swap
-puts [format "eco: setup WNS %.1f ps after threshold-voltage swaps" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_iterations $::env(REPAIR_MAX_ITERATIONS)
-for {set round 0} {$round < $::env(HOLD_ROUNDS)} {incr round} {
-  set tns_before [sta::total_negative_slack_cmd min]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
-  set tns_after [sta::total_negative_slack_cmd min]
-  puts [format "eco: hold round %d, hold TNS %.1f ps" $round [sta::time_sta_ui $tns_after]]
-  if {$tns_after == 0.0 || $tns_after <= $tns_before} break
+# Setup is repaired only where it fails, so that no cell is added for setup
+# margin alone. Hold buffers and the SRAM-input buffers are placed where the
+# resizer puts them and legalized with the rest of the new cells below.
+if {[worst_setup] < 0.0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 }
-lassign [pad_sram_inputs $::env(SRAM_HOLD_MARGIN_PS) $::env(SRAM_SETUP_FLOOR_PS) $::env(SRAM_HOLD_BUFFER) sram_hold_eco 0] sram_buffers sram_short
-puts "eco: $sram_buffers buffers at SRAM inputs, [llength $sram_short] inputs left short of $::env(SRAM_HOLD_MARGIN_PS) ps"
+# The resizer can leave a few endpoints short in a round, so it is called
+# again while the worst hold slack still improves.
+set hold_target [sta::time_ui_sta $::env(ECO_HOLD_MARGIN_PS)]
+for {set round 0} {$round < $::env(HOLD_ROUNDS) && [worst_hold] < $hold_target} {incr round} {
+  set hold_before [worst_hold]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+  puts [format "eco: hold round %d, hold WNS %.1f ps" $round [sta::time_sta_ui [worst_hold]]]
+  if {[worst_hold] <= $hold_before} break
+}
+lassign [pad_sram_inputs $::env(ECO_SRAM_HOLD_PS) $::env(SRAM_SETUP_FLOOR_PS) $::env(SRAM_HOLD_BUFFER) sram_hold_eco 0] sram_buffers sram_short
+puts "eco: $sram_buffers buffers at SRAM inputs, [llength $sram_short] inputs left short of $::env(ECO_SRAM_HOLD_PS) ps"
 
 # A master that differs only in its threshold-voltage flavour has the same
 # footprint and pins.
@@ -279,15 +272,17 @@ proc same_footprint {old new} {
   return [expr {$old_base eq $new_base}]
 }
 
-# Cells that kept their footprint and place are locked while the new and
-# resized ones are legalised, and get their status back afterwards.
+# ----------------------------------------------------------------------------
+# Legalization of the new cells
+# ----------------------------------------------------------------------------
+# Every start cell that kept its footprint is locked while the new and
+# resized cells are legalized, and placed again afterwards, so no standing
+# wire loses its cell.
 set locked {}
-set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
   lassign [dict get $before $name] master x y status
-  if {[[$inst getMaster] getName] ne $master && [same_footprint $master [[$inst getMaster] getName]]} { incr swapped }
   if {$status ne "PLACED" || ![same_footprint $master [[$inst getMaster] getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -296,18 +291,31 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Nets touching a new, resized or moved cell lose their wires, and the
-# router completes them from the incremental global routes.
-set changed_insts 0
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+# Nets of new, resized or moved cells lose their wires. The resizer has
+# already dropped the wires of the nets it rebuilt.
+set added_cells {}
+set resized 0
+set moved 0
+set largest_move 0
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   lassign [$inst getLocation] x y
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master old_x old_y status
-    if {[same_footprint $master [[$inst getMaster] getName]] && $x == $old_x && $y == $old_y} continue
+    set same [same_footprint $master [[$inst getMaster] getName]]
+    if {$same && $x == $old_x && $y == $old_y} continue
+    if {!$same} { incr resized }
+    if {$x != $old_x || $y != $old_y} {
+      incr moved
+      set largest_move [expr {max($largest_move, abs($x - $old_x) + abs($y - $old_y))}]
+    }
+  } else {
+    dict incr added_cells [[$inst getMaster] getName]
   }
-  incr changed_insts
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
@@ -325,87 +333,95 @@ set removed 0
 dict for {name record} $before {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-puts "eco: $swapped threshold-voltage swaps kept their places; $changed_insts new, resized or moved cells, $removed removed, wires of $destroyed nets removed"
+set added_total [tcl::mathop::+ 0 {*}[dict values $added_cells]]
+puts [format "eco: %d new cells, %d resized, %d moved (largest move %.3f um), %d removed; wires of %d more nets destroyed" \
+  $added_total $resized $moved [expr {double($largest_move) / $dbu}] $removed $destroyed]
+dict for {master count} $added_cells { puts [format "eco:   new %-28s %5d" $master $count] }
+if {$moved > 0} { error "eco: $moved start cells moved in legalization" }
+
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# The router takes up every net that has route guides, wired or not: on the
-# routed database of run rebuild, six hold cells made it read 766,565 guides
-# and pass over the whole die without converging (597 markers at 90% of its
-# first pass after 35 minutes). Nets whose wires stand therefore lose their
-# guides, and only the nets without wires keep theirs.
-set guides_cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  $net clearGuides
-  incr guides_cleared
+# With ECO_REROUTE_ALL 1 every signal net loses its wires and keeps its
+# route guides, so the router works on the whole die as in the route stage.
+# On the routed database the router found about 700 M1 and M2 spacing
+# markers in standing wires whatever the change (727 for 9 buffers, 794 for
+# 48), kept them through its first three passes, in which standing wires
+# are fixed, and stalled in the third.
+if {$::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "eco: wires of every signal net destroyed, $destroyed in all"
 }
-puts "eco: route guides cleared on $guides_cleared nets whose wires stand"
 
-# Nets that still need routing: signal nets with two or more pins and no
-# wire (wires removed above, the nets of new cells, and those whose wires the
-# repair dropped). With none, the routing stands.
 proc unrouted_nets {} {
-  set count 0
+  set names {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { incr count }
+    if {[$net getWire] eq "NULL"} { lappend names [$net getName] }
   }
-  return $count
+  return $names
 }
 set unrouted [unrouted_nets]
-puts "eco: $unrouted nets to route"
-file delete -force $report_dir/eco_drc.rpt
-if {$unrouted > 0} {
-  detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-    -drc_report_iter_step 1 \
-    -verbose 1
-}
-set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-check_supply
+puts "eco: [llength $unrouted] nets to route"
+set handle [open $report_dir/eco_nets.txt w]
+puts $handle "# generated by flow/eco.tcl: nets without wires before the ECO's detailed route"
+puts $handle [join $unrouted "\n"]
+close $handle
+
+set handle [open $report_dir/eco_changes.txt w]
+puts $handle "# generated by flow/eco.tcl"
+puts $handle [format "%-34s %10d" "threshold-voltage swaps for setup" $swaps_setup]
+puts $handle [format "%-34s %10d" "threshold-voltage swaps for hold" $swaps_hold]
+puts $handle [format "%-34s %10d" "new cells" $added_total]
+dict for {master count} $added_cells { puts $handle [format "%-34s %10d" "  $master" $count] }
+puts $handle [format "%-34s %10d" "resized cells" $resized]
+puts $handle [format "%-34s %10d" "moved start cells" $moved]
+puts $handle [format "%-34s %10d" "removed cells" $removed]
+puts $handle [format "%-34s %10d" "SRAM inputs short of margin" [llength $sram_short]]
+puts $handle [format "%-34s %10d" "nets to route" [llength $unrouted]]
+close $handle
+estimate_parasitics -global_routing
+write_timing_summary $report_dir/eco_placed_timing.txt "ECO placed, global-route estimate on its new nets"
+write_db $build_dir/eco_placed.odb
 
 # ----------------------------------------------------------------------------
-# Reports
+# Detailed route
 # ----------------------------------------------------------------------------
-set markers {}
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set handle [open $report_dir/eco_drc.rpt]
-  set rule ""
-  while {[gets $handle line] >= 0} {
-    if {[regexp {violation type:\s*(.+)$} $line -> found]} { set rule [string trim $found] }
-    if {[regexp {on Layer (\S+)} $line -> layer]} { dict incr markers "$rule $layer" }
-  }
+# The router runs in a child session (flow/eco_route.tcl). A pin that keeps
+# no access point next to a new cell stops it with DRT-1231, even on a net
+# that was not touched. Those nets then lose their wires here too, and the
+# router starts again from the database written for the next attempt.
+set route_in $build_dir/eco_placed.odb
+for {set attempt 1} {1} {incr attempt} {
+  set log $::build_dir/logs/eco_route_$attempt.log
+  set status [catch {
+    exec env ECO_ROUTE_IN=$route_in ECO_ROUTE_ATTEMPT=$attempt \
+      openroad -no_init -no_splash -exit -threads $::env(ROUTE_THREADS) $::env(FLOW_DIR)/eco_route.tcl >& $log
+  } result]
+  if {!$status} break
+  set handle [open $log]
+  set text [read $handle]
   close $handle
+  set retry {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for pin $pin in $log" }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL"} { dict set retry [$net getName] $net }
+  }
+  if {![dict size $retry] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    error "eco: detailed route attempt $attempt failed, see $log"
+  }
+  dict for {name net} $retry {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "eco: attempt $attempt stopped at a pin of $name without access, its wires are removed"
+  }
+  set route_in $build_dir/eco_retry_$attempt.odb
+  write_db $route_in
 }
-set total [tcl::mathop::+ 0 {*}[dict values $markers]]
-
-extract_both eco_after
-write_timing_summary $report_dir/eco_after_timing.txt "after the ECO, extracted"
-
-set out [open $report_dir/eco_summary.txt w]
-puts $out "# generated by flow/eco.tcl"
-puts $out [format "%-34s %10s" item value]
-puts $out [format "%-34s %10d" "threshold-voltage swaps" $swapped]
-puts $out [format "%-34s %10d" "new, resized or moved cells" $changed_insts]
-puts $out [format "%-34s %10d" "removed cells" $removed]
-puts $out [format "%-34s %10d" "nets rerouted" $destroyed]
-puts $out [format "%-34s %10d" "router DRC markers" $total]
-dict for {key count} $markers { puts $out [format "%-34s %10d" "  $key" $count] }
-puts $out [format "%-34s %10d" "antenna violating nets" $antenna_nets]
-puts $out [format "%-34s %10d" "ports without a buffer of their own" [llength [unbuffered_ports]]]
-close $out
 puts [exec cat $report_dir/eco_summary.txt]
-if {$total > 0 || $antenna_nets > 0} {
-  puts "eco: WARNING $total DRC markers and $antenna_nets antenna nets left after the ECO, so the database of the swaps alone is the result"
-  set out [open $report_dir/eco_summary.txt a]
-  puts $out "routed repair left $total markers and $antenna_nets antenna nets: result is the database of the swaps alone"
-  close $out
-  file copy -force $build_dir/eco_swaps.odb $build_dir/eco.odb
-  exit
-}
-write_db $build_dir/eco.odb

@@ -63,7 +63,7 @@ STAGE_INPUTS_global      = $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/scan
 STAGE_INPUTS_detail      = $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl flow/pictures.py flow/load.tcl $(FLOW_SDC)
 STAGE_INPUTS_cts         = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/backend.tcl flow/load.tcl $(FLOW_SDC)
 STAGE_INPUTS_route       = $(FLOW_BUILD)/cts.odb flow/route.tcl flow/backend.tcl flow/load.tcl $(FLOW_SDC)
-STAGE_INPUTS_eco         = $(FLOW_BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/backend.tcl flow/load.tcl $(FLOW_SDC)
+STAGE_INPUTS_eco         = $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/backend.tcl flow/load.tcl $(FLOW_SDC)
 STAGE_INPUTS_final       = $(FLOW_BUILD)/eco.odb flow/finish.tcl flow/backend.tcl flow/load.tcl flow/pictures.py \
                            flow/gds_check.py $(FLOW_SDC)
 
@@ -87,8 +87,8 @@ STAGE_SETTINGS_route     = THREADS PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_
                            SRAM_HOLD_BUFFER
 STAGE_SETTINGS_eco       = THREADS ROUTE_THREADS PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLOCK_LAYER \
                            ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS SETUP_MARGIN_PS \
-                           REPAIR_MAX_ITERATIONS HOLD_ROUNDS ECO_HOLD_MARGIN_PS ECO_SWAP_LIMIT_S ECO_ROUTE \
-                           ECO_ROUTE_ITERATIONS PORT_BUFFER SRAM_HOLD_MARGIN_PS SRAM_SETUP_FLOOR_PS SRAM_HOLD_BUFFER
+                           REPAIR_MAX_ITERATIONS HOLD_ROUNDS ECO_HOLD_MARGIN_PS ECO_SRAM_HOLD_PS ECO_SWAP_LIMIT_S ECO_ROUTE \
+                           ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS ECO_REROUTE_ALL PORT_BUFFER SRAM_SETUP_FLOOR_PS SRAM_HOLD_BUFFER
 STAGE_SETTINGS_final     = THREADS PLACE_DONT_USE CTS_CLOCK_LAYER
 
 $(FLOW_STAMPS)/%.hash: FORCE

@@ -89,32 +89,29 @@ export HOLD_ROUNDS            = 5
 export ROUTE_HOLD_MARGIN_PS   = 16
 export SRAM_ROUTE_HOLD_PS     = 26
 export ROUTE_ITERATIONS       = 64
-# 1: what flavour swaps leave failing is repaired with new cells and routed
-# again, and only the nets without wires keep route guides for the router
-# (flow/eco.tcl). 0: the ECO stage stops after the swaps. The routed repair
-# does not converge yet. With the guides of every net kept, a repair of one
-# hold path on the routed database of run rebuild made the router pass over
-# the whole die (727, 700 and 699 markers after three passes). With only the
-# unrouted nets' guides (10,866 against 766,565) it took 4 GB instead of
-# 30, but on the database of run port_hold its first pass still went from
-# 0 markers at 20% of the die to 683 at 30% and 1,112 at 60% (record
-# eco_route), so it was stopped.
-export ECO_ROUTE              = 0
+# 1: what flavour swaps leave failing is repaired with new cells on the
+# routed database and routed again (flow/eco.tcl, flow/eco_route.tcl).
+# 0: the ECO stage stops after the swaps.
+export ECO_ROUTE              = 1
 # Extra hold margin of paths from inputs at global route, on top of
 # HOLD_MARGIN_PS (flow/route.tcl, lower_input_hold_budgets). Global
 # route put one scan_in path 21 ps better than extraction (run rebuild).
 export PORT_HOLD_MARGIN_PS    = 20
-# Hold margin of the ECO on the routed, extracted database.
-export ECO_HOLD_MARGIN_PS     = 12
+# Hold margins of the ECO on the routed, extracted database, 3 ps above the
+# specification's to cover the global-route estimate of the new nets.
+export ECO_HOLD_MARGIN_PS     = 13
+export ECO_SRAM_HOLD_PS       = 23
 # Time given to the flavour swaps before the repair with routing takes over.
-export ECO_SWAP_LIMIT_S       = 900
-# Router passes of the ECO. Each pass covers the whole die (about 20 minutes
-# on 12 threads).
-export ECO_ROUTE_ITERATIONS   = 4
-# SRAM inputs hold a larger margin (specification, sizes and margins), given
-# by buffers at the pins at global route and in the ECO. Pins with less setup
-# slack than the floor are left to the resizer.
-export SRAM_HOLD_MARGIN_PS    = 20
+export ECO_SWAP_LIMIT_S       = 600
+# Router passes of the ECO, and router runs after a stop on DRT-1231.
+export ECO_ROUTE_ITERATIONS   = 20
+export ECO_ROUTE_ATTEMPTS     = 3
+# 1: the ECO's router routes every signal net again from its route guides,
+# 0: only the nets whose wires the ECO removed (flow/eco.tcl).
+export ECO_REROUTE_ALL        = 1
+# SRAM inputs get buffers at the pins at global route and in the ECO, for
+# the larger hold margin of the specification (sizes and margins). Pins with
+# less setup slack than the floor are left to the resizer.
 export SRAM_SETUP_FLOOR_PS    = 40
 export SRAM_HOLD_BUFFER       = BUFx2_ASAP7_75t_L
 # Each port other than the clocks gets a buffer of this cell at placement.
