@@ -210,24 +210,33 @@ check-gds-bad: $(FLOW_BUILD)/final.odb
 # ----------------------------------------------------------------------------
 # Stand-alone SDC of both modes, then GDS, abstract LEF, netlist, SPEF and a
 # Liberty timing view for each corner, each written in a session of its own.
-# The small views that integration takes are kept under version control in
-# views/, and sign-off holds them equal to these ([[rebuilt]]).
-HANDOFF_DIR   = build/handoff
-VIEWS_DIR     = views
-VIEWS_SMALL   = tnr.lef tnr_slow.lib tnr_fast.lib tnr_func.sdc tnr_shift.sdc
-VIEWS_LARGE   = tnr.gds tnr.v tnr_slow.spef tnr_fast.spef
+# write_timing_model gives each view its cell and pins, and
+# flow/liberty_view.tcl fills its tables from the block's own timing. The
+# reference registers come from the settings, and the arrivals measured at
+# them are kept beside the SDC. The small views that integration takes are
+# kept under version control in views/, and sign-off holds them equal to
+# these ([[rebuilt]]).
+HANDOFF_DIR        = build/handoff
+VIEWS_DIR          = views
+VIEWS_SMALL        = tnr.lef tnr_slow.lib tnr_fast.lib tnr_func.sdc tnr_shift.sdc
+VIEWS_LARGE        = tnr.gds tnr.v tnr_slow.spef tnr_fast.spef
+HANDOFF_REFERENCES = tnr_references_func.txt tnr_references_shift.txt
+HANDOFF_SETTINGS   = HANDOFF_REFERENCE_CLK HANDOFF_REFERENCE_AXIL_CLK HANDOFF_REFERENCE_LIMIT_PS
 
-handoff: $(FLOW_BUILD)/final.odb
+handoff: $(FLOW_BUILD)/final.odb flow/settings.mk flow/handoff_sdc.tcl flow/handoff.tcl flow/liberty_view.tcl
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	@$(foreach name,$(HANDOFF_SETTINGS),test -n '$($(name))' || { echo "handoff: $(name) is not set"; exit 1; };)
 	$(call run_stage,handoff_sdc_func,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=func $(OPENROAD) flow/handoff_sdc.tcl)
 	$(call run_stage,handoff_sdc_shift,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=shift $(OPENROAD) flow/handoff_sdc.tcl)
 	$(call run_stage,handoff_slow,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=slow $(OPENROAD) flow/handoff.tcl)
 	$(call run_stage,handoff_fast,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=fast $(OPENROAD) flow/handoff.tcl)
+	$(call run_stage,liberty_view_slow,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=slow $(OPENROAD) flow/liberty_view.tcl)
+	$(call run_stage,liberty_view_fast,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=fast $(OPENROAD) flow/liberty_view.tcl)
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/tnr.gds
 	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/tnr.v
 	cp $(FLOW_BUILD)/final_slow.spef $(HANDOFF_DIR)/tnr_slow.spef
 	cp $(FLOW_BUILD)/final_fast.spef $(HANDOFF_DIR)/tnr_fast.spef
-	cd $(HANDOFF_DIR) && { for view in $(VIEWS_SMALL) $(VIEWS_LARGE); do \
+	cd $(HANDOFF_DIR) && { for view in $(VIEWS_SMALL) $(VIEWS_LARGE) $(HANDOFF_REFERENCES); do \
 	  printf '%s  %12d  %s\n' "$$(sha256sum $$view | cut -c1-64)" "$$(stat -c %s $$view)" "$$view"; done; } > manifest.txt
 	@cat $(HANDOFF_DIR)/manifest.txt
 

@@ -10,38 +10,60 @@ set db_file    [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$b
 set spef_dir   [expr {[info exists ::env(HANDOFF_SPEF_DIR)] ? $::env(HANDOFF_SPEF_DIR) : $build_dir}]
 
 read_db $db_file
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef_dir/final_$corner.spef
+set estimate [expr {[info exists ::env(HANDOFF_ESTIMATE)] && $::env(HANDOFF_ESTIMATE)}]
+if {$estimate} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_dir/final_$corner.spef
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Reference registers
 # ----------------------------------------------------------------------------
-# The constraints place each port budget at the register nearest the mean
-# clock arrival, found by the sign-off helper at both corners. That choice
-# is written out here as a plain -reference_pin, so that the hand-off SDC
-# needs no helper.
+# The constraints count each port budget from the register nearest the mean
+# clock arrival, which a sub-ps change between builds can swap for another.
+# The hand-off SDC names a fixed register of each clock from the flow settings
+# instead, and the stage stops if one is further than the limit from the mean.
 set ::clock_tree_built 1
 read_sdc $source_sdc
-if {![array exists ::clock_arrival::chosen]} {
-  error "handoff_sdc: $source_sdc chose no reference register"
-}
 
 set handle [open $source_sdc]
 set text [read $handle]
 close $handle
 
+set limit [expr {$::env(HANDOFF_REFERENCE_LIMIT_PS) * 1e-12}]
 set references {}
 foreach {line variable clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $text] {
-  set labels [lmap key [array names ::clock_arrival::chosen $clock,*] {string range $key [string length $clock,] end}]
-  if {[llength $labels] != 1} {
-    error "handoff_sdc: expected one reference register for $clock, found [llength $labels]"
+  set setting HANDOFF_REFERENCE_[string toupper $clock]
+  if {![info exists ::env($setting)] || $::env($setting) eq ""} {
+    error "handoff_sdc: $setting names no reference register for $clock"
   }
-  set label [lindex $labels 0]
-  set pin $::clock_arrival::chosen($clock,$label)
-  lassign [::clock_arrival::measure $clock] name pins means
-  set vertex [lindex [$pin vertices] 0]
-  set own [dict get [::clock_arrival::at_vertex $vertex rise 1] $clock]
+  set label $::env($setting)
+  set pins [get_pins -quiet [string map {[ \\[ ] \\]} $label]]
+  if {[llength $pins] != 1} {
+    error "handoff_sdc: $setting = $label matches [llength $pins] pins"
+  }
+  set vertex [lindex [[lindex $pins 0] vertices] 0]
+  lassign [::clock_arrival::measure $clock] name registers means
+  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $arrivals $clock]} {
+    error "handoff_sdc: $label is not clocked upright by $clock"
+  }
+  set own [dict get $arrivals $clock]
+  foreach corner {slow fast} {
+    if {![dict exists $means $corner] || ![dict exists $own $corner]} {
+      error "handoff_sdc: no $corner arrival for $clock"
+    }
+    set offset [expr {[dict get $own $corner] - [dict get $means $corner]}]
+    puts [format "handoff_sdc: %s %s reference %s is %+.2f ps from the mean" $clock $corner $label [expr {$offset * 1e12}]]
+    if {abs($offset) > $limit} {
+      error [format "handoff_sdc: %s is %+.2f ps from the mean arrival of %s at %s, over the %s ps of %s" \
+        $label [expr {$offset * 1e12}] $clock $corner $::env(HANDOFF_REFERENCE_LIMIT_PS) HANDOFF_REFERENCE_LIMIT_PS]
+    }
+  }
   set early [::clock_arrival::edges $vertex rise min]
   set late [::clock_arrival::edges $vertex rise max]
   dict set references $variable [dict create clock $clock label $label means $means own $own early $early late $late]
@@ -53,10 +75,6 @@ if {[dict size $references] == 0} {
 # ----------------------------------------------------------------------------
 # Stand-alone text
 # ----------------------------------------------------------------------------
-proc picoseconds {seconds} {
-  return [format %.1f [expr {$seconds * 1e12}]]
-}
-
 proc reference_words {clock label} {
   set pattern [string map {[ \\[ ] \\]} $label]
   return "-clock $clock -reference_pin \[get_pins {$pattern}\]"
@@ -68,21 +86,8 @@ foreach line [split [string trimright $text "\n"] "\n"] {
     lappend lines "# The clock trees are built, so both clocks are propagated."
     lappend lines "set_propagated_clock \[all_clocks\]"
     lappend lines ""
-    lappend lines "# Budgets count from the clock pin of the register nearest the mean clock"
-    lappend lines "# arrival at the registers, measured on the final database with its"
-    lappend lines "# extracted parasitics and the derates below. Arrivals from the clock port"
-    lappend lines "# (ps): the registers' mean, and the reference register's mid, early and late."
-    dict for {variable reference} $references {
-      dict with reference {
-        foreach corner {slow fast} {
-          if {![dict exists $means $corner]} { error "handoff_sdc: no $corner arrival for $clock" }
-          lappend lines [format "#   %-9s %-5s mean %7s  reference %7s %7s %7s  %s" $clock $corner \
-            [picoseconds [dict get $means $corner]] [picoseconds [dict get $own $corner]] \
-            [picoseconds [dict get $early [list $clock $corner rise]]] \
-            [picoseconds [dict get $late [list $clock $corner rise]]] $label]
-        }
-      }
-    }
+    lappend lines "# Budgets count from the clock pin of a fixed register of each clock, held"
+    lappend lines "# near the mean clock arrival at the registers at both corners."
     continue
   }
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]\s*$} $line]} continue
@@ -103,6 +108,31 @@ set handle [open $out_dir/tnr_$mode.sdc w]
 puts $handle $result
 close $handle
 puts "handoff_sdc: $out_dir/tnr_$mode.sdc written"
+
+# ----------------------------------------------------------------------------
+# Measured arrivals
+# ----------------------------------------------------------------------------
+# The figures change with every build, so they are kept out of the SDC in a
+# file of their own. The read-back check moves the budgets by them.
+set handle [open $out_dir/tnr_references_$mode.txt w]
+puts $handle "# generated by flow/handoff_sdc.tcl from $source_sdc and [file tail $db_file] with [expr {$estimate ? "estimated parasitics" : "its SPEF"}]"
+puts $handle "# Clock arrivals from the clock port (ps) with the SDC's derates: the mean over"
+puts $handle "# the registers, and the reference register's mid, early and late arrival."
+puts $handle [format "# %-9s %-6s %8s %8s %8s %8s %7s  %s" clock corner mean mid early late offset register]
+dict for {variable reference} $references {
+  dict with reference {
+    foreach corner {slow fast} {
+      set figures [lmap seconds [list [dict get $means $corner] [dict get $own $corner] \
+                                  [dict get $early [list $clock $corner rise]] [dict get $late [list $clock $corner rise]] \
+                                  [expr {[dict get $own $corner] - [dict get $means $corner]}]] {
+        format %.2f [expr {$seconds * 1e12}]
+      }]
+      puts $handle [format "  %-9s %-6s %8s %8s %8s %8s %7s  %s" $clock $corner {*}$figures $label]
+    }
+  }
+}
+close $handle
+puts "handoff_sdc: $out_dir/tnr_references_$mode.txt written"
 dict for {variable reference} $references {
   puts "handoff_sdc: [dict get $reference clock] counts from [dict get $reference label]"
 }

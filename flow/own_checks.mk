@@ -52,8 +52,8 @@ OWN_BAD_readback_lef      = python3 $(OWN_CASES)/bad_views.py lef $(OWN_HANDOFF)
 OWN_BAD_readback_gds      = python3 $(OWN_CASES)/bad_views.py gds $(OWN_HANDOFF)/tnr.gds $(OWN_BAD)/tnr_stray_shape.gds && \
                             READBACK_VIEW=$(OWN_BAD)/tnr_stray_shape.gds WORK=$(OWN_BAD)/readback_gds \
                             python3 scripts/check_readback.py gds
-OWN_BAD_readback_liberty  = python3 $(OWN_CASES)/bad_views.py liberty $(OWN_HANDOFF)/tnr_slow.lib $(OWN_BAD)/tnr_slow_scaled.lib && \
-                            READBACK_VIEW_SLOW=$(OWN_BAD)/tnr_slow_scaled.lib WORK=$(OWN_BAD)/readback_liberty \
+OWN_BAD_readback_liberty  = python3 $(OWN_CASES)/bad_views.py liberty $(OWN_HANDOFF)/tnr_slow.lib $(OWN_BAD)/tnr_slow_setup_10ps.lib && \
+                            READBACK_VIEW_SLOW=$(OWN_BAD)/tnr_slow_setup_10ps.lib WORK=$(OWN_BAD)/readback_liberty \
                             python3 scripts/check_readback.py liberty
 
 # ----------------------------------------------------------------------------

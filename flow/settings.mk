@@ -126,3 +126,15 @@ export CAP_MARGIN_PCT         = 10
 export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
                                 FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
                                 FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# Port budgets of the hand-off SDC count from these registers. They are
+# named here rather than picked as the nearest to the mean clock arrival,
+# because two builds whose arrivals differed by under 1 ps picked different
+# registers. The stage stops if one drifts further than the limit from the
+# mean at either corner.
+export HANDOFF_REFERENCE_CLK      = u_blend.dividend_chroma[7]_reg/CLK
+export HANDOFF_REFERENCE_AXIL_CLK = u_axil.axil_rdata[12]_reg/CLK
+export HANDOFF_REFERENCE_LIMIT_PS = 4

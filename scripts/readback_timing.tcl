@@ -79,6 +79,26 @@ foreach {group direction patterns} $::env(READBACK_GROUPS) {
   }
 }
 
+# The worst setup and hold slack of each port of the groups, in ps. A port
+# that no path reaches, such as an unused address bit, has none.
+foreach {group direction patterns} $::env(READBACK_GROUPS) {
+  foreach port [get_ports $patterns] {
+    set worst [dict create max none min none]
+    set from_to [expr {$direction eq "in" ? "-from" : "-to"}]
+    foreach path [find_timing_paths $from_to $port -path_delay min_max -group_path_count 1] {
+      set side [$path min_max]
+      set slack [sta::time_sta_ui [$path slack]]
+      if {[dict get $worst $side] eq "none" || $slack < [dict get $worst $side]} {
+        dict set worst $side $slack
+      }
+    }
+    foreach side {max min} {
+      set slack [dict get $worst $side]
+      puts "readback port [get_full_name $port] $side [expr {$slack eq "none" ? "none" : [format %.2f $slack]}]"
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Paths between the clocks
 # ----------------------------------------------------------------------------

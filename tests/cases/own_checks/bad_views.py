@@ -43,18 +43,38 @@ def gds(source, target):
     subprocess.run([os.environ.get("PYTHON_EXE", "/opt/eda/bin/python"), "-c", script, source, target], check=True)
 
 
-# Every table of the view grows by half, as a view of the wrong corner would.
+# The setup constraint of one data input drops by 10 ps, so the view gives
+# that input 10 ps more setup slack than the block. The input is the first
+# one of the view with a setup arc (its name is printed).
+SETUP_DROP_PS = 10.0
+
+
 def liberty(source, target):
     text = open(source).read()
+    for pin in re.finditer(r'^(\s*)pin\("((?:pix|ref|axil|scan_in)[^"]*)"\)\s*\{\n\s*direction : input;', text, re.M):
+        depth = 0
+        for end in range(pin.start(), len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0 and text[end] == "}":
+                break
+        body = text[pin.start():end]
+        setup = re.search(r"timing\(\)\s*\{[^{}]*timing_type : setup_\w+;(?:[^{}]*\{[^{}]*\})+[^{}]*\}", body)
+        if not setup:
+            continue
 
-    def scale(match):
-        numbers = re.sub(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", lambda number: f"{1.5 * float(number.group(0)):.5g}", match.group(2))
-        return match.group(1) + numbers
+        def lower(match):
+            numbers = re.sub(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?",
+                             lambda number: f"{float(number.group(0)) - SETUP_DROP_PS:.5f}", match.group(2))
+            return match.group(1) + numbers
 
-    text, count = re.subn(r"(values\s*\()([^)]*)", scale, text)
-    if count == 0:
-        sys.exit("bad_views: no tables to scale")
-    open(target, "w").write(text)
+        arcs, count = re.subn(r'(_constraint\(\w+\)\s*\{(?:\s*index_\d\("[^"]*"\);)*\s*values\(")([^"]*)', lower, setup.group(0))
+        if count == 0:
+            sys.exit(f"bad_views: no constraint tables in the setup arc of {pin.group(2)}")
+        start = pin.start() + setup.start()
+        open(target, "w").write(text[:start] + arcs + text[pin.start() + setup.end():])
+        print(f"bad_views: setup constraint of {pin.group(2)} lowered by {SETUP_DROP_PS:g} ps in {count} tables")
+        return
+    sys.exit("bad_views: no data input with a setup arc")
 
 
 if __name__ == "__main__":

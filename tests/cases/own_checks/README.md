@@ -16,7 +16,7 @@ proves nothing about the input.
 | `readback_netlist` | hand-off netlist with a missing cell | `bad_views.py netlist` renames the cell of the first instance to one that no library holds | one instance without a Liberty cell, and OpenSTA's black-box warning |
 | `readback_lef` | abstract LEF with VDD on M8 | `bad_views.py lef` moves every shape of the `VDD` pin from M7 to M8 | `VDD` not on M7 alone |
 | `readback_gds` | GDS with a stray shape | `bad_views.py gds` adds a 1 um square 1 um beyond the north-east corner of the die | bounding box larger than the die |
-| `readback_liberty` | slow Liberty view scaled | `bad_views.py liberty` multiplies every table of `tnr_slow.lib` by 1.5 | port slacks far from the block's |
+| `readback_liberty` | slow Liberty view with one setup constraint 10 ps smaller | `bad_views.py liberty` lowers the setup constraint of the first data input of `tnr_slow.lib` (`axil_arvalid`) by 10 ps | that input's setup slack on the view about 10 ps above the block's |
 
 The scripts write their netlists and views into `build/own/bad/` and never touch the flow's checkpoints. The
 cut chain is found in the chain report by its order, and the flop without reset is named on the command
@@ -25,5 +25,3 @@ netlists are rebuilt. The clock tree check needs a database with a built tree to
 `own-checks-bad` fails while neither `build/flow/cts.odb` nor `build/flow/final.odb` exists.
 
 The read-back checks take their bad views from `build/handoff/`, so they need `make handoff` first.
-`readback_liberty` also fails on the good views (`signoff/pending`), so its bad input shows only that
-the check reads the view it is given.
