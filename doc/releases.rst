@@ -53,5 +53,16 @@ databases through detailed placement. The clock-tree database differed in
 the orientation of one cell (``_099422_``, MX in the release, R180 in the
 rebuild), set by ``optimize_mirroring`` at the end of the tree stage, and
 detailed routing then began from 13,668 markers where the release had
-13,732. The mirroring step is the first step that does not repeat. It is
-not yet removed, because that changes the released layout.
+13,732.
+
+``optimize_mirroring`` depends on the addresses of the database's objects,
+which change from run to run while address-space randomization is on. Since
+commit ``2278507`` every OpenROAD run of the flow has it turned off
+(``setarch -R``). Three runs of the tree stage from one placed database
+gave identical databases with it off and a database with one mirrored cell
+fewer with it on (run ``determinism``). The stand-alone SDC no longer pick
+their reference register by the nearest arrival, which a change of a
+fraction of a picosecond could swap. The registers are named in the flow's
+settings and checked against the registers' mean arrival. Detailed routing
+was not repeated from one database, so the wires are shown to repeat only
+by a rebuild whose views ``rebuilt`` compares.

@@ -48,14 +48,8 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x64 */fak
 # The clock trees are built, so both clocks are propagated.
 set_propagated_clock [all_clocks]
 
-# Budgets count from the clock pin of the register nearest the mean clock
-# arrival at the registers, measured on the final database with its
-# extracted parasitics and the derates below. Arrivals from the clock port
-# (ps): the registers' mean, and the reference register's mid, early and late.
-#   clk       slow  mean   395.9  reference   395.9   369.3   422.5  u_blend.dividend_chroma[7]_reg/CLK
-#   clk       fast  mean   234.4  reference   234.4   219.2   249.6  u_blend.dividend_chroma[7]_reg/CLK
-#   axil_clk  slow  mean   427.1  reference   426.4   399.9   452.9  u_axil.axil_rdata[12]_reg/CLK
-#   axil_clk  fast  mean   249.0  reference   250.1   235.1   265.1  u_axil.axil_rdata[12]_reg/CLK
+# Budgets count from the clock pin of a fixed register of each clock, held
+# near the mean clock arrival at the registers at both corners.
 
 set pix_inputs [get_ports {pix_tvalid pix_tdata[*] pix_tuser pix_tlast}]
 set_input_delay -clock clk -reference_pin [get_pins {u_blend.dividend_chroma\[7\]_reg/CLK}] -max 355 $pix_inputs

@@ -48,36 +48,30 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x64 */fak
 # The clock trees are built, so both clocks are propagated.
 set_propagated_clock [all_clocks]
 
-# Budgets count from the clock pin of the register nearest the mean clock
-# arrival at the registers, measured on the final database with its
-# extracted parasitics and the derates below. Arrivals from the clock port
-# (ps): the registers' mean, and the reference register's mid, early and late.
-#   clk       slow  mean   397.8  reference   397.8   371.4   424.3  u_ref_buffer.input_delay[151]_reg/CLK
-#   clk       fast  mean   236.6  reference   236.6   221.4   251.9  u_ref_buffer.input_delay[151]_reg/CLK
-#   axil_clk  slow  mean   424.7  reference   424.7   398.3   451.0  u_axil.access_write_reg/CLK
-#   axil_clk  fast  mean   248.8  reference   248.7   233.8   263.6  u_axil.access_write_reg/CLK
+# Budgets count from the clock pin of a fixed register of each clock, held
+# near the mean clock arrival at the registers at both corners.
 
 set core_inputs [get_ports {pix_* ref_* scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_ref_buffer.input_delay\[151\]_reg/CLK}] -max 2000 $core_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_ref_buffer.input_delay\[151\]_reg/CLK}] -min 0    $core_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_blend.dividend_chroma\[7\]_reg/CLK}] -max 2000 $core_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_blend.dividend_chroma\[7\]_reg/CLK}] -min 0    $core_inputs
 
 set core_outputs [get_ports {out_* scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_ref_buffer.input_delay\[151\]_reg/CLK}] -max 2000 $core_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_ref_buffer.input_delay\[151\]_reg/CLK}] -min 0    $core_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_blend.dividend_chroma\[7\]_reg/CLK}] -max 2000 $core_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_blend.dividend_chroma\[7\]_reg/CLK}] -min 0    $core_outputs
 
 set axil_inputs [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*] axil_bready axil_arvalid axil_araddr[*] axil_rready}]
-set_input_delay -clock axil_clk -reference_pin [get_pins {u_axil.access_write_reg/CLK}] -max 2000 $axil_inputs
-set_input_delay -clock axil_clk -reference_pin [get_pins {u_axil.access_write_reg/CLK}] -min 0    $axil_inputs
+set_input_delay -clock axil_clk -reference_pin [get_pins {u_axil.axil_rdata\[12\]_reg/CLK}] -max 2000 $axil_inputs
+set_input_delay -clock axil_clk -reference_pin [get_pins {u_axil.axil_rdata\[12\]_reg/CLK}] -min 0    $axil_inputs
 
 set axil_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready axil_rvalid axil_rdata[*] axil_rresp[*]}]
-set_output_delay -clock axil_clk -reference_pin [get_pins {u_axil.access_write_reg/CLK}] -max 2000 $axil_outputs
-set_output_delay -clock axil_clk -reference_pin [get_pins {u_axil.access_write_reg/CLK}] -min 0    $axil_outputs
+set_output_delay -clock axil_clk -reference_pin [get_pins {u_axil.axil_rdata\[12\]_reg/CLK}] -max 2000 $axil_outputs
+set_output_delay -clock axil_clk -reference_pin [get_pins {u_axil.axil_rdata\[12\]_reg/CLK}] -min 0    $axil_outputs
 
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-set_input_delay -clock clk -reference_pin [get_pins {u_ref_buffer.input_delay\[151\]_reg/CLK}] 0 [get_ports rst_n]
-set_input_delay -clock axil_clk -reference_pin [get_pins {u_axil.access_write_reg/CLK}] 0 [get_ports axil_rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_blend.dividend_chroma\[7\]_reg/CLK}] 0 [get_ports rst_n]
+set_input_delay -clock axil_clk -reference_pin [get_pins {u_axil.axil_rdata\[12\]_reg/CLK}] 0 [get_ports axil_rst_n]
 
 # With scan_mode high the reset ports bypass their synchronizers, and the
 # tester holds them inactive while it shifts, so they do not change within a
