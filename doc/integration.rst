@@ -12,7 +12,7 @@ Vryburg-TNR integration notes
 The block is delivered as one flat hard macro, ``tnr``, of 239.76 x 119.88 um.
 Signals use M1 to M7 inside the macro. M8 and M9 belong to the SoC grid,
 whose M8 straps land on the macro's M7 supply straps (``VDD`` and ``VSS``).
-Every figure below comes from the build of release 1.0 (run ``release_1_0``).
+Every figure below comes from the build of release 1.1 (run ``release_1_1``).
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 database, each timing view in an OpenROAD session that loads only its own
@@ -149,11 +149,11 @@ hand-off SDC, section 4.1, lie next to these means).
      - SS
      - FF
    * - ``clk``
-     - 395.9
-     - 234.4
+     - 396.1
+     - 234.5
    * - ``axil_clk``
-     - 427.1
-     - 249.0
+     - 427.0
+     - 248.9
 
 The means are midway between the early and the late arrival with the
 constraints' 5% derates, from the clock pin with the assumed
@@ -172,18 +172,18 @@ gives for the macro alone with both pins at the same time.
      - Setup FF
      - Hold FF
    * - ``clk`` to ``axil_clk``
-     - 171.0
-     - 40.1
-     - 298.3
+     - 170.0
+     - 40.3
+     - 297.8
      - 13.7
    * - ``axil_clk`` to ``clk``
-     - 211.4
-     - 65.6
-     - 323.5
-     - 23.6
+     - 211.0
+     - 65.2
+     - 323.6
+     - 23.4
 
 The FF hold slacks bound the skew between the pins. ``axil_clk`` may
-reach its pin at most 13.7 ps after ``clk``, and ``clk`` at most 23.6 ps
+reach its pin at most 13.7 ps after ``clk``, and ``clk`` at most 23.4 ps
 after ``axil_clk``, before the SoC's own uncertainty.
 
 4. Port budgets
@@ -225,10 +225,50 @@ arrival at the macro's registers. Every input is driven by
      - 400 ps
 
 In shift mode every port has 2.0 ns at 100 MHz. The hand-off SDC writes
-the reference out as the clock pin of one register, the one nearest the mean
-at both corners, through ``-reference_pin``. Its comments give that
-register and its early, middle and late arrival at SS and FF. The SDC needs no other file, and
-reads in OpenSTA with the netlist and either SPEF.
+the reference out as the clock pin of one fixed register of each clock
+through ``-reference_pin``: ``u_blend.dividend_chroma[7]_reg/CLK`` for
+``clk`` and ``u_axil.axil_rdata[12]_reg/CLK`` for ``axil_clk``, in both
+modes. The hand-off stops if either lies more than 4 ps from the registers'
+mean arrival at SS or FF. The table below gives the reference registers'
+arrivals from the clock pins, with the 5% derates, in functional mode. In
+shift mode the registers' means lie up to 2.3 ps from them.
+
+.. list-table:: Arrival at the reference registers, functional mode (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers' mean
+     - Early
+     - Middle
+     - Late
+   * - ``clk``
+     - SS
+     - 396.1
+     - 368.8
+     - 395.3
+     - 421.9
+   * - ``clk``
+     - FF
+     - 234.5
+     - 218.9
+     - 234.0
+     - 249.2
+   * - ``axil_clk``
+     - SS
+     - 427.0
+     - 399.7
+     - 426.2
+     - 452.7
+   * - ``axil_clk``
+     - FF
+     - 248.9
+     - 234.9
+     - 249.9
+     - 264.9
+
+The SDC needs no other file, and reads in OpenSTA with the netlist and
+either SPEF.
 
 4.2 Budgets at the pins
 -----------------------
@@ -237,8 +277,9 @@ The Liberty views carry the insertion delay in their arcs, so at the SoC
 level each budget counts from the clock edge at the macro pin and moves by
 the reference register's arrival. A late input moves by the late arrival and
 an early one by the early arrival. An output's capture moves back by the
-early arrival for setup and by the late arrival for hold. The table below
-gives the moved budgets as SDC external delays against the clock at the pin.
+late arrival for setup and by the early arrival for hold, as OpenSTA times
+the block's own ``-reference_pin`` budgets. The table below gives the moved
+budgets as SDC external delays against the clock at the pin.
 
 .. list-table:: External delays at the pins, functional mode (ps)
    :header-rows: 1
@@ -249,37 +290,49 @@ gives the moved budgets as SDC external delays against the clock at the pin.
      - FF
    * - ``pix_*``
      - input, max / min
-     - 777.5 / 369.3
-     - 604.6 / 219.2
+     - 776.9 / 368.8
+     - 604.2 / 218.9
    * - ``ref_*``
      - input, max / min
-     - 867.5 / 369.3
-     - 694.6 / 219.2
+     - 866.9 / 368.8
+     - 694.2 / 218.9
    * - ``axil_*`` inputs
      - input, max / min
-     - 1,342.9 / 399.9
-     - 1,155.1 / 235.1
+     - 1,342.7 / 399.7
+     - 1,154.9 / 234.9
    * - ``scan_in*``
      - input, max / min
-     - 822.5 / 369.3
-     - 649.6 / 219.2
+     - 821.9 / 368.8
+     - 649.2 / 218.9
    * - ``out_*``, ``scan_out*``
      - output, max / min
-     - 30.7 / -422.5
-     - 180.8 / -249.6
+     - -21.9 / -368.8
+     - 150.8 / -218.9
    * - ``axil_*`` outputs
      - output, max / min
-     - 490.1 / -452.9
-     - 654.9 / -265.1
+     - 437.3 / -399.7
+     - 625.1 / -234.9
 
 4.3 Liberty views against the block
 -----------------------------------
 
+The Liberty views are written by ``flow/liberty_view.tcl``, one corner a
+session. It keeps the cell, pins and buses that ``write_timing_model`` gives
+and fills every table from the block's own timing with the hand-off SDC's
+5% derates: each input's setup and hold constraint against its clock pin
+over the input slew, and each output's clock-to-output delay and transition
+over the load, with a late arc set for setup and an early one for hold. The
+early set carries ``sdf_cond : "early"``, because OpenSTA keeps only one of
+two timing groups that are otherwise alike. Every table gives up 0.2 ps, so
+that interpolation between its points never gives more slack than the
+block.
+
 A wrapper that drives every port with these budgets was timed in OpenSTA on
 each Liberty view, and the block's own netlist with its SPEF and the
 hand-off SDC was timed alike. The table below gives the worst port slack of
-each port group. The own check ``readback_liberty`` fails if any pair is
-more than 5 ps apart.
+each port group on the release 1.1 views. The own check ``readback_liberty``
+fails if any pair is more than 5 ps apart, or if any single port gets more
+than 0.5 ps more slack on the view than in the block.
 
 .. list-table:: Worst port slack, block against Liberty view (ps)
    :header-rows: 1
@@ -292,108 +345,99 @@ more than 5 ps apart.
      - Hold, view
    * - SS
      - ``pix``
-     - 210.4
-     - 237.0
-     - 87.5
-     - 121.7
+     - 213.8
+     - 213.6
+     - 87.3
+     - 87.1
    * - SS
      - ``ref``
-     - 131.0
-     - 156.8
-     - 94.1
-     - 128.6
+     - 131.4
+     - 131.2
+     - 93.5
+     - 93.3
    * - SS
      - ``axil_in``
-     - 471.9
-     - 508.7
-     - 77.2
-     - 106.7
+     - 472.4
+     - 472.1
+     - 77.0
+     - 76.8
    * - SS
      - ``scan_in``
-     - 197.0
-     - 221.0
-     - 54.8
-     - 86.6
+     - 198.7
+     - 198.5
+     - 57.4
+     - 57.2
    * - SS
      - ``out``
-     - 302.0
-     - 287.3
-     - 109.0
-     - 90.2
+     - 302.1
+     - 301.9
+     - 108.8
+     - 108.7
    * - SS
      - ``axil_out``
-     - 612.9
-     - 598.0
-     - 95.2
-     - 81.1
+     - 611.9
+     - 611.8
+     - 94.3
+     - 94.2
    * - SS
      - ``scan_out``
-     - 209.4
-     - 194.6
-     - 165.8
-     - 154.7
+     - 208.8
+     - 208.6
+     - 165.0
+     - 164.8
    * - FF
      - ``pix``
-     - 351.2
-     - 367.9
+     - 352.9
+     - 352.7
      - 36.3
-     - 53.0
+     - 36.1
    * - FF
      - ``ref``
+     - 267.0
      - 266.8
-     - 283.2
-     - 38.5
-     - 55.8
+     - 38.2
+     - 38.0
    * - FF
      - ``axil_in``
-     - 656.3
-     - 676.6
-     - 35.8
-     - 52.7
+     - 656.6
+     - 656.4
+     - 35.7
+     - 35.5
    * - FF
      - ``scan_in``
-     - 299.9
-     - 316.6
-     - 25.4
-     - 42.1
+     - 301.2
+     - 301.0
+     - 24.4
+     - 24.2
    * - FF
      - ``out``
-     - 376.6
-     - 365.0
-     - 56.5
-     - 48.1
+     - 376.7
+     - 376.5
+     - 56.4
+     - 56.2
    * - FF
      - ``axil_out``
-     - 731.2
-     - 722.5
-     - 46.0
-     - 36.2
+     - 730.9
+     - 730.7
+     - 45.6
+     - 45.4
    * - FF
      - ``scan_out``
-     - 314.2
-     - 305.0
-     - 85.6
-     - 80.3
+     - 312.1
+     - 311.9
+     - 85.4
+     - 85.2
 
-The pairs lie further apart than 5 ps, so the check fails and stands in
-``signoff/pending``. At the inputs the views give 23 to 37 ps more slack than
-the block at SS, in setup and hold alike, and 16 to 20 ps more at FF. Views
-written with the clock path's derate forced to 0.95 and to 1.05 came out
-byte for byte equal to these, so ``write_timing_model`` takes no derate on
-the macro's clock tree into the input checks, whose window is then narrower
-than the block's by the tree's early-to-late spread (53 ps at SS and 30 ps at
-FF at the reference register). Each output has one clock-to-output arc for
-both checks, and the outputs give 11 to 19 ps less slack than the block at
-SS and 5 to 12 ps less at FF.
-
-Until the views carry that spread, the SoC must time the macro's inputs with
-37 ps more setup and hold margin at SS and 20 ps more at FF than the views
-give, or time the macro from its netlist, SPEF and the hand-off SDC, which
-reproduce the block's own timing. The macro instance must not be derated
-again, since the same wrapper with the 5% derates applied gave the outputs
-40 to 48 ps less slack at SS. The clocks must be propagated at the macro
-pins, because with ideal clocks OpenSTA takes the views' clock-tree latency
-(``min_clock_tree_path`` and ``max_clock_tree_path``) out of every check.
+Every one of the 740 single-port slacks on the views lies 0.12 to 0.27 ps
+under the block's, so the SoC needs no margin of its own at the macro's
+ports beyond its usual uncertainty. The macro instance must not be derated
+again, since the views' tables already carry the block's 5% derates. The
+clocks must be propagated at the macro pins, because with ideal clocks
+OpenSTA takes the views' clock-tree latency (``min_clock_tree_path`` and
+``max_clock_tree_path``) out of every check. The resets ``rst_n`` and
+``axil_rst_n`` are constrained in the block with
+``set_max_delay -ignore_clock_latency``, and their arcs in the views count
+from the clock edge alone. The read-back does not time them.
 
 5. Resets
 =========
@@ -518,27 +562,29 @@ rests on them is an estimate:
 11. Engineering changes
 =======================
 
-The flow's ECO stage (``flow/eco.tcl``) works on the routed and extracted
-database. It swaps threshold-voltage flavours for timing, which keeps each
-cell's footprint, pins and wires, so a swap needs only a new GDS. With
-``ECO_ROUTE`` set to 1 it also adds and resizes buffers by repair and
-routes the change. A routed ECO is then applied in these steps:
+The flow's ECO stage (``flow/eco.tcl`` and ``flow/eco_route.tcl``) works on
+the routed and extracted database. It first swaps threshold-voltage flavours
+for hold, which keeps each cell's footprint, pins and wires. What the swaps
+leave short of the stage's margins is repaired with buffers in these steps:
 
-1. read the final database and both SPEF files, one for each corner, and
-   remove the filler cells,
-2. open an incremental global route and make the change (repair, or cells
-   placed by script), then legalize with every unchanged cell locked, so
-   that only new and resized cells move,
-3. remove the wires of every net that touches a new, resized or moved cell,
-   close the incremental global route, and clear the route guides of every
-   net whose wires stand, so that the router takes up only the changed nets,
-4. run the detailed router for at most ``ECO_ROUTE_ITERATIONS`` passes,
-   check antennas, place filler again and connect the supplies,
-5. extract, time, and stream a new GDS (``make final``), then run sign-off.
+1. read the routed database and its extracted SPEF for each corner,
+2. open an incremental global route, repair hold to ``ECO_HOLD_MARGIN_PS``
+   (13 ps) and the SRAM inputs to ``ECO_SRAM_HOLD_PS`` (23 ps), then
+   legalize with every start cell locked, so that only the new cells move,
+3. remove the wires of every net that touches a new or changed cell and
+   close the incremental global route,
+4. with ``ECO_REROUTE_ALL`` set to 1, remove the wires of every other
+   signal net too and keep every net's route guides,
+5. run the detailed router in a session of its own for at most
+   ``ECO_ROUTE_ITERATIONS`` passes, check antennas, place filler cells and
+   connect the supplies,
+6. extract, time, and stream a new GDS (``make final``), then run sign-off,
+   whose ``frozen`` check compares the result with the routed database.
 
-If the router leaves a marker or an antenna violation, the stage keeps the
-database of the swaps alone. The routed ECO is not yet in use. On the routed
-database of run ``port_hold`` its first pass grew to 1,112 markers and it
-was stopped (run ``eco_route``), so ``ECO_ROUTE`` is 0 and the release
-carries the swaps alone. A metal-only change after the release therefore
-needs this step to converge first.
+Release 1.1 was made this way, with 93 flavour swaps and 48 buffers, and
+its router converged in five passes to no marker. A router run that kept
+the standing wires and routed only the changed nets stalled in its third
+pass with about 700 spacing markers on M1 and M2 in standing wires (run
+``release_1_1``), so the release routes every signal net again from its
+guides. Placement, logic, pins and clock trees stay as they were, and the
+wires move.
