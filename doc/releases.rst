@@ -35,6 +35,19 @@ record gives the figures and the sign-off verdicts.
        empty build folder gives different hand-off views, so ``rebuilt``
        fails there (section 2).
 
+   * - 1.1
+     - ``b21ef00``
+     - ``release_1_1``
+     - Hold ECO on the routed layout of the 1.0 flow (93 flavour swaps, 48 buffers,
+       every start cell in place, every signal net routed again), hold at
+       FF +12.1 ps and +23.4 ps at the SRAM inputs. Liberty views filled
+       from the block's own timing. SDC with fixed reference registers and
+       no measured figures. OpenROAD without address-space randomization.
+       SIGNOFF PASS with ``frozen`` in ``make signoff`` and in the release
+       run on the same build.
+     - Own check ``clock_tree`` (35.3 ps against 30 ps). Detailed routing
+       not shown to repeat.
+
 2. Reproducing a release
 ------------------------
 

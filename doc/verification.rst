@@ -94,11 +94,11 @@ on its content before that commit:
 * ``signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants -j 4``.
 
 All eight runs pass in both. The continuous integration runs both on every
-push (``make test`` and ``make sim CASE=all``, passed at commit ``d4ba083``,
-release 1.0). The sign-off run passed every group it ran (``SIGNOFF
-PARTIAL``, since the other groups were left out). The release run of the
-whole sign-off gives the same bench, coverage and mutant figures (run
-``release_1_0``). The workload run
+push (``make test`` and ``make sim CASE=all``, passed at commit ``b21ef00``,
+release 1.1). The sign-off run passed every group it ran (``SIGNOFF
+PARTIAL``, since the other groups were left out). The release runs of the
+whole sign-off give the same bench, coverage and mutant figures (runs
+``release_1_0`` and ``release_1_1``). The workload run
 gives 1.0000 pixels a cycle and a port latency of 56 cycles in every checked
 row. The table below gives the sign-off figures.
 

@@ -124,3 +124,23 @@ macros, fill and taps.
      - 0
      - 0 router markers; drc 3 of 3, lvs 7 of 7
      - 12,635
+   * - ``determinism``: the tree stage three times from one placed database, with and without address-space randomization
+     - ``2278507``
+     - clock trees (identical databases with randomization off, one mirrored cell fewer with it on)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``release_1_1``: release 1.1, routed hold ECO on the routed database, Liberty views from the block's timing, full sign-off and the release run
+     - ``f9b0024`` (see record)
+     - GDS, hand-off views, a whole sign-off run and ``--release`` (SIGNOFF PASS with ``frozen``; own check ``clock_tree`` fails)
+     - 84,632
+     - 18.4
+     - 0.0
+     - 12.1
+     - 0
+     - 0 router markers after the ECO's route; drc 3 of 3, lvs 7 of 7
+     - 12,639
