@@ -586,5 +586,7 @@ its router converged in five passes to no marker. A router run that kept
 the standing wires and routed only the changed nets stalled in its third
 pass with about 700 spacing markers on M1 and M2 in standing wires (run
 ``release_1_1``), so the release routes every signal net again from its
-guides. Placement, logic, pins and clock trees stay as they were, and the
+guides. The router reads the same markers on the routed database with no
+change, nearly all between a supply rail and a clock net that carries the
+tree's non-default rule. Placement, logic, pins and clock trees stay as they were, and the
 wires move.

@@ -91,7 +91,8 @@ The M1 and M2 spacing markers did not move in number from one pass to the
 next, and about as many (727, 700, 699) came up on the database of run
 ``rebuild`` for a change of 9 buffers, so they do not scale with the
 change. The router writes its report of markers by location only at its
-end, so their places were not read. The stage now routes every signal net
+end, so their places were not read in this run (see the last section for a
+later run that read them). The stage now routes every signal net
 again from its kept guides (``ECO_REROUTE_ALL``):
 
 .. code-block:: text
@@ -387,9 +388,19 @@ Not checked and open
 
 * Own check ``clock_tree``: 35.3 ps at typical against 30 ps (best figure),
   listed in ``signoff/pending``. The ECO was not meant to change the trees.
-* The ECO's router routed every net again. The marker report of the run
-  that kept the standing wires was never written, so the cause of its
-  M1 and M2 spacing markers is not known.
+* The ECO's router routed every net again. A later router run on the
+  routed database before the ECO, with no change at all (two passes, 6
+  threads, outside the flow), read the same markers: 279 spacing markers
+  on M1, 419 on M2 and 1 on M3 after its first pass, 699 after its second.
+  Its report names the nets. 639 of the 699 markers lie between a supply
+  rail and one other net, and 250 of the 270 other nets are clock nets
+  with the tree's non-default rules (``CTS_NDR_*``, 277 such nets in the
+  design). The router thus judges the standing clock wires against their
+  rules' wider spacing, which sign-off does not (its note: nets with a
+  non-default rule were held to the LEF's spacing). A route that also
+  takes up the nets with a non-default rule, and keeps every other
+  standing wire, was started as a trial after this release and is not
+  part of it.
 * The timing summary that the ECO writes before its router
   (``eco_placed_timing.txt``) estimates every net from the incremental
   global route and read -72.8 ps of hold at SS and -44.4 ps at FF, where

@@ -120,9 +120,11 @@ Known weaknesses:
 * The hold figures at SRAM pins rest on the typical-only views.
 * The ECO's router routes every signal net again. A run that kept the
   standing wires and routed only the 97 changed nets stalled in its third
-  pass with about 700 spacing markers on M1 and M2 in standing wires, whose
-  places were not read (the router reports them only at its end). So the
-  release keeps placement, logic, pins and clock trees, but not the wires.
+  pass with about 700 spacing markers on M1 and M2 in standing wires. The
+  router finds the same 699 on the routed database with no change at all,
+  almost all between a supply rail and a clock net of the tree's
+  non-default rules (`runs/release_1_1.rst`). So the release keeps
+  placement, logic, pins and clock trees, but not the wires.
 * Detailed routing was not repeated from one database. Only the tree stage
   is shown to repeat (run `determinism`), so a rebuild of release 1.1 is
   expected, not shown, to give the committed views.
