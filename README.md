@@ -25,7 +25,7 @@ Release 1.1 is commit `b21ef00` (the release list is
 (`runs/release_1_1.rst`). It is the routed layout of the release 1.0 flow
 (rebuilt, one cell orientation apart) with a hold ECO on it: 93 flavour
 swaps and 48 buffers, every start cell in its place, and every signal net
-routed again. Make signoff ran at `f9b0024`, whose flow inputs and views
+routed again. `make signoff` ran at `f9b0024`, whose flow inputs and views
 equal those of `b21ef00`. The Liberty views are filled from
 the block's own timing, and the stand-alone SDC name fixed reference
 registers. The flow runs OpenROAD without address-space randomization, so
