@@ -397,10 +397,35 @@ Not checked and open
   with the tree's non-default rules (``CTS_NDR_*``, 277 such nets in the
   design). The router thus judges the standing clock wires against their
   rules' wider spacing, which sign-off does not (its note: nets with a
-  non-default rule were held to the LEF's spacing). A route that also
-  takes up the nets with a non-default rule, and keeps every other
-  standing wire, was started as a trial after this release and is not
-  part of it.
+  non-default rule were held to the LEF's spacing).
+* A trial after the release ran the ECO stage on a copy of the routed
+  database with ``ECO_REROUTE_ALL`` 0 and a scratch copy of
+  ``flow/eco.tcl`` that also removes the wires of the 277 nets with a
+  non-default rule, so that 374 nets were routed and every other wire
+  stood. It made the same 93 swaps and 48 buffers. The router's passes
+  read 690, 58, 28 and 0 markers, in 29 min 38 s after 3 min 16 s of pin
+  access (29.3 GB), with 0 antenna violations, and the stage took 38 min.
+  The final stage on it read +18.5 ps of setup at SS and +11.7 ps of hold
+  at FF. No sign-off and no own check ran on it, and the change is not in
+  the committed flow.
+
+.. code-block:: text
+
+   eco: wires of 277 nets with a non-default rule destroyed
+   eco: 374 nets to route
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     M7
+   CutSpcTbl            0      0      0     15      0     27      0     10      0      0
+   EOL                  1      0      2      0     10      0      5      0      2      0
+   Metal Spacing        8      0     82      0    147      0     73      0     17      1
+   Recheck              1      0      3      0     26      0      7      0      0      0
+   Short               24      3     23      0     60      6     29      0      1      0
+   eolKeepOut           9      0     18      0     53      0     21      0      6      0
+   [INFO DRT-0199]   Number of violations = 690.
+   [INFO DRT-0199]   Number of violations = 58.
+   [INFO DRT-0199]   Number of violations = 28.
+   [INFO DRT-0199]   Number of violations = 0.
+
+
 * The timing summary that the ECO writes before its router
   (``eco_placed_timing.txt``) estimates every net from the incremental
   global route and read -72.8 ps of hold at SS and -44.4 ps at FF, where

@@ -124,7 +124,11 @@ Known weaknesses:
   router finds the same 699 on the routed database with no change at all,
   almost all between a supply rail and a clock net of the tree's
   non-default rules (`runs/release_1_1.rst`). So the release keeps
-  placement, logic, pins and clock trees, but not the wires.
+  placement, logic, pins and clock trees, but not the wires. A trial after
+  the release that routed the 97 changed nets and the 277 nets with a
+  non-default rule, and kept every other wire, converged to 0 markers in
+  four passes (38 min for the stage, hold +11.7 ps at FF in the flow's
+  timing). It is not in the committed flow and was not signed off.
 * Detailed routing was not repeated from one database. Only the tree stage
   is shown to repeat (run `determinism`), so a rebuild of release 1.1 is
   expected, not shown, to give the committed views.
