@@ -62,3 +62,12 @@ Detailed routing was not repeated from one database, since a route takes
 1 h 40 min at 30 GB and only one fits in memory at a time. The release 1.1
 views are therefore shown to repeat only as far as ``rebuilt`` in a later
 rebuild shows it.
+
+Layout
+------
+
+The runs wrote no layout of their own. The compared databases are the
+tree stage of the release 1.1 build, whose routed cells by unit are below
+(run ``release_1_1``).
+
+.. image:: release_1_1_units.png

@@ -425,6 +425,11 @@ Not checked and open
    [INFO DRT-0199]   Number of violations = 28.
    [INFO DRT-0199]   Number of violations = 0.
 
+  The trial's routed layout, from the GDS of the final stage run on it
+  (``flow/routed_picture.py``), has the placement of the release:
+
+.. image:: release_1_1_eco_trial_routed.png
+
 
 * The timing summary that the ECO writes before its router
   (``eco_placed_timing.txt``) estimates every net from the incremental
