@@ -107,8 +107,10 @@ The gain of each sample is computed as follows:
 
 * ``g0 = 0`` when ``E = 0``, otherwise ``g0 = min(4095, floor(4096 E / (E + V)))``
   (a 24-by-25-bit unsigned division truncated to a 12-bit fraction),
-* ``gY = max(g0Y, FLOOR)`` and ``gC = max(g0C, FLOOR, gY)``, where ``FLOOR`` is
-  the GAIN_FLOOR register latched at the stripe's first beat.
+* ``gY = max(g0Y, FLOOR)`` and ``gC(x) = max(g0C(x), FLOOR, gY(x'))``, where
+  ``x'`` is the even pixel ``x`` or ``x - 1`` with which the chroma sample is
+  co-sited and ``FLOOR`` is the GAIN_FLOOR register latched at the stripe's
+  first beat. So the Cr of an odd pixel ``x`` takes ``gY(x - 1)``.
 
 The output sample is ``clamp(ref_mc + floor((g d + 2048) / 4096), 0, 1023)``
 for luma with ``(gY, dY, refY_mc)`` and for chroma with ``(gC, dC, refC_mc)``.

@@ -94,7 +94,7 @@ export ROUTE_ITERATIONS       = 64
 # 0: the ECO stage stops after the swaps.
 export ECO_ROUTE              = 1
 # Extra hold margin of paths from inputs at global route, on top of
-# HOLD_MARGIN_PS (flow/route.tcl, lower_input_hold_budgets). Global
+# ROUTE_HOLD_MARGIN_PS (flow/route.tcl, lower_input_hold_budgets). Global
 # route put one scan_in path 21 ps better than extraction (run rebuild).
 export PORT_HOLD_MARGIN_PS    = 20
 # Hold margins of the ECO on the routed, extracted database, 3 ps above the

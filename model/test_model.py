@@ -114,7 +114,9 @@ def literal_stripe(cur_y, cur_c, ref_y, ref_c, height, floor, table, search_rang
                 g = 0 if energy == 0 else min(4095, (4096 * energy) // (energy + variance))
                 gains.append(g)
             g_y = max(gains[0], floor)
-            g_c = max(gains[1], floor, g_y)
+            if x % 2 == 0:
+                g_y_cosited = g_y
+            g_c = max(gains[1], floor, g_y_cosited)
             out_y[y][x] = min(max(ref_luma(x) + ((g_y * d_y[x] + 2048) >> 12), 0), 1023)
             out_c[y][x] = min(max(ref_chroma(x) + ((g_c * d_c[x] + 2048) >> 12), 0), 1023)
     return out_y, out_c, vectors
@@ -248,6 +250,19 @@ def chroma_equal_sums_keep_vector():
     assert result.sad_chroma_mv[1, 10] == result.sad_chroma_zero[1, 10] == 0
     assert not result.fallback[1, 10]
     assert (result.chroma_dx[1, 10], result.chroma_dy[1, 10]) == (2, 0)
+
+
+@test
+def odd_chroma_takes_cosited_luma_gain():
+    # Cr of pixel 1 is co-sited with luma sample 0: gC = max(g0C, FLOOR, gY(0)).
+    flat = np.full((8, WIDTH), 512)
+    cur_y, cur_c = np.array(flat), np.array(flat)
+    cur_c[2, 1] = 520
+    cur_y[2, 2] = 552
+    result = m.process_stripe(cur_y, cur_c, flat, flat, 8, 0, flat_table(1024, 1024))
+    assert result.gain_y[2, 1] == 2497 and result.gain_y[2, 0] == 0
+    assert result.gain0_c[2, 1] == 819 and result.gain_c[2, 1] == 819
+    assert result.out_c[2, 1] == 514
 
 
 @test

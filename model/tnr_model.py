@@ -189,7 +189,8 @@ def process_stripe(cur_y, cur_c, ref_y, ref_c, height, floor, table,
     gain0_y = gain(energy_y, variance_y)
     gain0_c = gain(energy_c, variance_c)
     gain_y = np.maximum(gain0_y, floor)
-    gain_c = np.maximum(np.maximum(gain0_c, floor), gain_y)
+    # chroma of pixel x is co-sited with the even luma sample x & ~1
+    gain_c = np.maximum(np.maximum(gain0_c, floor), gain_y[:, x & ~1])
 
     # blend
     out_y = blend_sample(ref_y_mc, diff_y, gain_y)

@@ -28,6 +28,7 @@ module tnr_blend (
   localparam int BLEND_LATENCY = 16;
   localparam int LAST_STAGE    = BLEND_LATENCY - 1;
   localparam int MULTIPLY      = LAST_STAGE - 1;
+  localparam int GAIN_STAGE    = MULTIPLY - 1;
 
   // ----------------------------------------------------------------------------
   // Control pipeline
@@ -73,7 +74,7 @@ module tnr_blend (
   logic       edge_luma_left    [1:4];
   logic       edge_chroma_left  [1:4];
   logic       edge_chroma_right [1:4];
-  logic       odd               [1:3];
+  logic       odd               [1:GAIN_STAGE];
 
   always_ff @(posedge clk) begin
     current_luma         <= bl_cur[9:0];
@@ -93,7 +94,7 @@ module tnr_blend (
       edge_chroma_left[k]  <= edge_chroma_left[k-1];
       edge_chroma_right[k] <= edge_chroma_right[k-1];
     end
-    for (int k = 2; k <= 3; k++) begin
+    for (int k = 2; k <= GAIN_STAGE; k++) begin
       odd[k] <= odd[k-1];
     end
   end
@@ -234,22 +235,27 @@ module tnr_blend (
   // Floor and chroma maximum
   // ----------------------------------------------------------------------------
 
-  // the three comparisons run side by side
+  // Chroma takes the larger of its own gain and the luma gain co-sited with
+  // it, which is the even pixel's: for an odd pixel (Cr) that is the floored
+  // luma gain of the pixel before, held in gain_luma, since the pixels of a
+  // line pass one a cycle. The comparisons run side by side.
   logic        luma_above_floor;
   logic        chroma_above_floor;
   logic        chroma_above_luma;
   logic [11:0] floored_luma;
+  logic [11:0] cosited_luma;
   logic [11:0] gain_luma;
   logic [11:0] gain_chroma;
 
   assign luma_above_floor   = (quotient_luma > gain_floor);
   assign chroma_above_floor = (quotient_chroma > gain_floor);
-  assign chroma_above_luma  = (quotient_chroma > quotient_luma);
+  assign chroma_above_luma  = odd[GAIN_STAGE] ? (quotient_chroma > gain_luma) : (quotient_chroma > quotient_luma);
   assign floored_luma       = luma_above_floor ? quotient_luma : gain_floor;
+  assign cosited_luma       = odd[GAIN_STAGE] ? gain_luma : floored_luma;
 
   always_ff @(posedge clk) begin
     gain_luma   <= floored_luma;
-    gain_chroma <= (chroma_above_floor && chroma_above_luma) ? quotient_chroma : floored_luma;
+    gain_chroma <= (chroma_above_floor && chroma_above_luma) ? quotient_chroma : cosited_luma;
   end
 
   // ----------------------------------------------------------------------------

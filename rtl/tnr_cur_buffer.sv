@@ -60,13 +60,14 @@ module tnr_cur_buffer #(
     end
   end
 
+  // A cancel takes priority over a line start that it meets, as in the window.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_time <= '1;
-    end else if (line_begin) begin
-      line_time <= 8'd2;
     end else if (cancel_delayed) begin
       line_time <= '1;
+    end else if (line_begin) begin
+      line_time <= 8'd2;
     end else if (line_time != '1) begin
       line_time <= line_time + 8'd1;
     end

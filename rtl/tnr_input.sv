@@ -198,6 +198,12 @@ module tnr_input #(
       in_stripe <= 1'b0;
       in_line   <= 1'b0;
       flushing  <= 1'b0;
+    end else if (error_drop) begin
+      // The flush goes on to its tail, and its beats are ignored from here.
+      waiting   <= 1'b1;
+      in_stripe <= 1'b0;
+      in_line   <= 1'b0;
+      flushing  <= !tail_done;
     end else if (error) begin
       waiting   <= 1'b1;
       in_stripe <= 1'b0;

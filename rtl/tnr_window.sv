@@ -89,13 +89,15 @@ module tnr_window #(
     end
   end
 
+  // A line start that meets a cancel belongs to the cancelled stripe, so the
+  // cancel takes priority and the line's taps and search never start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_time <= '1;
-    end else if (line_begin) begin
-      line_time <= 8'd2;
     end else if (stripe_cancel) begin
       line_time <= '1;
+    end else if (line_begin) begin
+      line_time <= 8'd2;
     end else if (line_time != '1) begin
       line_time <= line_time + 8'd1;
     end

@@ -99,9 +99,10 @@ reason = "registers are 32-bit words and byte-address bits 1:0 are ignored (inte
 # Routed ECO
 # ----------------------------------------------------------------------------
 
-# The ECO stage (flow/eco.tcl) starts from the routed database and swaps
-# cells between threshold-voltage flavours in place. On the release build
-# this check passes with 58 cells resized and no cell added or moved.
+# The ECO stage (flow/eco.tcl) starts from the routed database. It swaps
+# cells between threshold-voltage flavours in place, adds hold buffers with
+# every start cell locked, and routes every signal net again from its route
+# guides. Placement and the clock tree keep, and new cells are allowed.
 [frozen]
 start  = "build/flow/route.odb"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
