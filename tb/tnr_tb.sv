@@ -1057,6 +1057,11 @@ module tnr_tb;
           end
         end
       end
+`ifdef TNR_WHITE_BOX
+      if (timing_checked && mapped) begin
+        pair_blend_read(output_row, output_position, beat_cycle);
+      end
+`endif
       block_row_beats = block_row_beats + 1;
 
       if (output_position == WIDTH - 1 || out_tlast) begin
@@ -1248,6 +1253,154 @@ module tnr_tb;
     if (white_box_armed) begin
       armed_cycles = armed_cycles + 1;
     end
+
+    record_blend_reads(now);
+  endtask
+
+  // ==========================================================================
+  // Blend read latency
+  // ==========================================================================
+
+  // Each blend read of the current buffer is kept by row tag and word until
+  // the three pixels of that word reach the output port register. A read
+  // counts in the cycle in which its enable and address are presented to the
+  // SRAM, and the line delay is taken at word 0, because the next line's start
+  // changes it while the tail of the blend reads is still running.
+  localparam int TAG_COUNT  = 16;
+  localparam int WORD_COUNT = WIDTH / 3;
+
+  int         blend_read_cycle [TAG_COUNT][WORD_COUNT];
+  logic [1:0] blend_read_delay [TAG_COUNT][WORD_COUNT];
+  logic [2:0] blend_read_taken [TAG_COUNT][WORD_COUNT];
+  logic [1:0] blend_delay;
+  int         blend_read_count;
+  int         blend_pixel_count;
+  int         blend_latency_min;
+  int         blend_latency_max;
+  int         cell_min   [3][3];
+  int         cell_max   [3][3];
+  int         cell_count [3][3];
+
+  initial begin
+    foreach (blend_read_taken[i, j]) begin
+      blend_read_taken[i][j] = '1;
+    end
+    foreach (cell_count[i, j]) begin
+      cell_min[i][j]   = 0;
+      cell_max[i][j]   = 0;
+      cell_count[i][j] = 0;
+    end
+    blend_delay       = '0;
+    blend_read_count  = 0;
+    blend_pixel_count = 0;
+    blend_latency_min = 0;
+    blend_latency_max = 0;
+  end
+
+  task automatic record_blend_reads(input int now);
+    logic [3:0] tag;
+    logic [5:0] word;
+    logic [7:0] address;
+
+    if (!rst_n) begin
+      foreach (blend_read_taken[i, j]) begin
+        blend_read_taken[i][j] = '1;
+      end
+      return;
+    end
+    tag     = dut.u_cur_buffer.blend_row;
+    word    = dut.u_cur_buffer.blend_word;
+    address = {tag[2:1], word};
+    for (int s = 0; s < 2; s++) begin
+      if (dut.u_cur_buffer.blend_reads[s]) begin
+        if (dut.u_cur_buffer.sram_enable[s] !== 1'b1 || dut.u_cur_buffer.writes[s] !== 1'b0
+            || dut.u_cur_buffer.sram_address[s] !== address) begin
+          fail($sformatf("blend read of row tag %0d word %0d not presented to SRAM %0d in cycle %0d",
+                         tag, word, s, now));
+        end
+        if (word == 6'd0) begin
+          blend_delay = dut.u_input.line_delay;
+        end
+        blend_read_cycle[tag][word] = now;
+        blend_read_delay[tag][word] = blend_delay;
+        blend_read_taken[tag][word] = '0;
+        blend_read_count            = blend_read_count + 1;
+      end
+    end
+  endtask
+
+  // called by the output monitor for every pixel of a paired output line
+  task automatic pair_blend_read(input int row, input int column, input int now);
+    int tag;
+    int word;
+    int position;
+    int delay;
+    int cycles;
+
+    tag      = row % TAG_COUNT;
+    word     = column / 3;
+    position = column % 3;
+    if (blend_read_taken[tag][word][position]) begin
+      fail($sformatf("output pixel %0d of row %0d has no blend read of word %0d (row tag %0d) paired to it",
+                     column, row, word, tag));
+      return;
+    end
+    blend_read_taken[tag][word][position] = 1'b1;
+    delay  = int'(blend_read_delay[tag][word]);
+    cycles = now - blend_read_cycle[tag][word];
+
+    if (blend_pixel_count == 0 || cycles < blend_latency_min) begin
+      blend_latency_min = cycles;
+    end
+    if (blend_pixel_count == 0 || cycles > blend_latency_max) begin
+      blend_latency_max = cycles;
+    end
+    if (cell_count[position][delay] == 0 || cycles < cell_min[position][delay]) begin
+      cell_min[position][delay] = cycles;
+    end
+    if (cell_count[position][delay] == 0 || cycles > cell_max[position][delay]) begin
+      cell_max[position][delay] = cycles;
+    end
+    cell_count[position][delay] = cell_count[position][delay] + 1;
+    blend_pixel_count           = blend_pixel_count + 1;
+  endtask
+
+  // One value per pixel position and line delay counts as fixed. The table
+  // goes to every log, the figures only to the workload's.
+  task automatic report_blend_latency();
+    logic fixed;
+
+    fixed = 1'b1;
+    foreach (cell_count[p, d]) begin
+      if (cell_count[p][d] > 0 && cell_min[p][d] != cell_max[p][d]) begin
+        fixed = 1'b0;
+      end
+    end
+    $display("BENCH blend latency: %0d blend reads, %0d output pixels paired, %0d to %0d cycles, %s",
+             blend_read_count, blend_pixel_count, blend_latency_min, blend_latency_max,
+             fixed ? "fixed by position and delay" : "not fixed");
+    foreach (cell_count[p, d]) begin
+      if (cell_count[p][d] > 0) begin
+        $display("- position %0d, delay %0d: %0d to %0d cycles over %0d pixels",
+                 p, d, cell_min[p][d], cell_max[p][d], cell_count[p][d]);
+      end
+    end
+    if (test_name != "workload") begin
+      return;
+    end
+
+    if (blend_pixel_count == 0) begin
+      fail("no output pixel was paired with its blend read");
+      return;
+    end
+    $display("FIGURE blend_latency_max %0d", blend_latency_max);
+    $display("FIGURE blend_latency_min %0d", blend_latency_min);
+    $display("FIGURE blend_latency_fixed %0d", fixed);
+    foreach (cell_count[p, d]) begin
+      if (cell_count[p][d] > 0) begin
+        $display("FIGURE blend_latency_p%0d_d%0d %0d", p, d, cell_max[p][d]);
+      end
+    end
   endtask
 
   initial begin : white_box
@@ -1265,6 +1418,7 @@ module tnr_tb;
     end
     $display("BENCH white-box: %0d search runs, %0d cancelled before the run, %0d search clock cycles, %0d vector holds, reference FIFO at most %0d",
              search_run_count, search_run_cancels, search_cycle_count, vector_holds, fifo_most);
+    report_blend_latency();
   endtask
 
 `endif
