@@ -1,5 +1,5 @@
 # ============================================================================
-# check_port_latency.py : bench port latency against the specification
+# check_port_latency.py : bench port and blend latency against the specification
 # ============================================================================
 
 import argparse
@@ -16,6 +16,10 @@ TIMEOUT_S = 600
 def verdict(passed, figure):
     print(f"own-check {NAME}: {'PASS' if passed else 'FAIL'} {figure}")
     sys.exit(0 if passed else 1)
+
+
+def cannot_run(reason):
+    verdict(False, f"cannot run, {reason}")
 
 
 def read(path):
@@ -69,9 +73,42 @@ def run_workload(work):
         run = subprocess.run([os.path.join(root, "tb/run.sh"), "workload"], capture_output=True, text=True,
                              timeout=TIMEOUT_S, env=dict(os.environ, TMPDIR="/tmp"))
     except subprocess.TimeoutExpired:
-        verdict(False, f"cannot run, the workload took over {TIMEOUT_S} s")
+        cannot_run(f"the workload took over {TIMEOUT_S} s")
     print(run.stdout.rstrip())
     return run.returncode, os.path.join(root, "build/bench/workload.log")
+
+
+# ----------------------------------------------------------------------------
+# Figures of the log
+# ----------------------------------------------------------------------------
+# Every FIGURE line of the latencies must parse, and each single figure must
+# appear exactly once. The blend latency table holds one value per pixel
+# position p and line delay d that the case reached.
+SINGLE = ("latency_cycles", "blend_latency_max", "blend_latency_min", "blend_latency_fixed")
+CELL   = re.compile(r"blend_latency_p([0-2])_d([0-2])$")
+
+
+def log_figures(log):
+    single = {name: [] for name in SINGLE}
+    cells = {}
+    for line in log.splitlines():
+        if not re.match(r"FIGURE (latency_cycles|blend_latency)", line):
+            continue
+        match = re.fullmatch(r"FIGURE (\w+) (\d+)", line)
+        if not match:
+            cannot_run(f"unparsed figure line '{line}'")
+        name, value = match.group(1), int(match.group(2))
+        cell = CELL.match(name)
+        if name in single:
+            single[name].append(value)
+        elif cell and (int(cell.group(1)), int(cell.group(2))) not in cells:
+            cells[int(cell.group(1)), int(cell.group(2))] = value
+        else:
+            cannot_run(f"unknown or repeated figure line '{line}'")
+    for name, values in single.items():
+        if len(values) != 1:
+            cannot_run(f"the log holds {len(values)} lines of FIGURE {name}, not one")
+    return {name: values[0] for name, values in single.items()}, cells
 
 
 def main():
@@ -85,35 +122,52 @@ def main():
     else:
         status, log_path = run_workload(work)
     if not os.path.isfile(log_path):
-        verdict(False, f"cannot run, {log_path} is missing")
+        cannot_run(f"{log_path} is missing")
     log = read(log_path)
-    measured = re.findall(r"^FIGURE latency_cycles (\d+)$", log, re.M)
-    if status != 0 or not re.search(r"^BENCH PASS$", log, re.M) or len(measured) != 1:
-        verdict(False, f"cannot run, the workload did not pass with one latency figure ({log_path})")
-    measured = int(measured[0])
+    if status != 0 or not re.search(r"^BENCH PASS$", log, re.M):
+        cannot_run(f"the workload did not pass ({log_path})")
+    figures, cells = log_figures(log)
+
+    # Blend latency figures
+    measured = figures["latency_cycles"]
+    highest  = figures["blend_latency_max"]
+    lowest   = figures["blend_latency_min"]
+    fixed    = figures["blend_latency_fixed"]
+    if not cells or fixed not in (0, 1) or lowest > highest or highest != max(cells.values()):
+        cannot_run("the blend latency figures do not agree with their table")
+    if fixed and lowest != min(cells.values()):
+        cannot_run("the blend latency minimum does not agree with its table")
 
     # Documents
     radius = search_range()
     schedule = read(os.path.join(ROOT, "doc/schedule.rst"))
     specification = read(os.path.join(ROOT, "doc/specification.rst"))
     specified = specified_port_latency(schedule, radius) if radius else None
-    current = re.search(r"latency from the blend's current read of a word to the output port\s+register is .*?"
-                        r"at most (\d+) cycles", schedule, re.S)
     bound = re.search(r"latency from the blend's current-buffer read to the registered output is\s+the same "
                       r"for every pixel and content, and at most (\d+) cycles", specification, re.S)
-    if specified is None or current is None or bound is None:
-        verdict(False, "cannot run, a latency figure is missing from the Schedule or Specification chapter")
-    current, bound = int(current.group(1)), int(bound.group(1))
+    if specified is None or bound is None:
+        cannot_run("a latency figure is missing from the Schedule or Specification chapter")
+    bound = int(bound.group(1))
 
     print(f"{NAME}: SEARCH_RANGE {radius}, log {log_path}")
-    print(f"  port latency measured        {measured:3d} cycles, specified {specified}")
-    print(f"  current read to output port  {current:3d} cycles, bound {bound}")
-    figure = f"port latency {measured} cycles (specified {specified}), current read to output {current} (bound {bound})"
-    verdict(measured == specified and current <= bound, figure)
+    print(f"  port latency measured         {measured:3d} cycles, specified {specified}")
+    print(f"  blend read to output, max     {highest:3d} cycles, bound {bound}")
+    print(f"  blend read to output, min     {lowest:3d} cycles")
+    print(f"  fixed by position and delay   {'yes' if fixed else 'no'}")
+    print("  p  d  cycles")
+    for (position, delay), value in sorted(cells.items()):
+        print(f"  {position}  {delay}  {value:6d}")
+
+    passed = measured == specified and highest <= bound and fixed == 1
+    figure = (f"port latency {measured} cycles (specified {specified}), blend read to output "
+              f"{lowest} to {highest} cycles (bound {bound}), {'fixed' if fixed else 'not fixed'}")
+    verdict(passed, figure)
 
 
 if __name__ == "__main__":
     try:
         main()
+    except SystemExit:
+        raise
     except Exception as error:
-        verdict(False, f"cannot run, {type(error).__name__}: {error}")
+        cannot_run(f"{type(error).__name__}: {error}")
