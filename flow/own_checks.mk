@@ -42,7 +42,8 @@ OWN_BAD_clock_tree        = WORK=$(OWN_BAD)/clock_tree python3 scripts/check_clo
 OWN_BAD_hold_margin       = WORK=$(OWN_BAD)/hold_margin python3 scripts/check_hold_margin.py \
                             --limits $(OWN_CASES)/hold_margin_limits.txt
 OWN_BAD_slvt_share        = NETLIST=$(OWN_CASES)/slvt_bad.v python3 scripts/check_slvt_share.py
-OWN_BAD_port_latency      = python3 scripts/check_port_latency.py --log $(OWN_CASES)/workload_blend_26.log
+OWN_BAD_port_latency      = python3 scripts/check_port_latency.py --log $(OWN_CASES)/workload_blend_26.log \
+                            $(OWN_CASES)/gaps_blend.log
 OWN_BAD_readback_netlist  = python3 $(OWN_CASES)/bad_views.py netlist $(OWN_HANDOFF)/tnr.v $(OWN_BAD)/tnr_missing_cell.v && \
                             READBACK_VIEW=$(OWN_BAD)/tnr_missing_cell.v WORK=$(OWN_BAD)/readback_netlist \
                             python3 scripts/check_readback.py netlist

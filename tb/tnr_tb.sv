@@ -1366,7 +1366,8 @@ module tnr_tb;
   endtask
 
   // One value per pixel position and line delay counts as fixed. The table
-  // goes to every log, the figures only to the workload's.
+  // goes to every log, the figures only to those of the workload and of the
+  // gaps case, which between them reach every position and delay.
   task automatic report_blend_latency();
     logic fixed;
 
@@ -1385,7 +1386,7 @@ module tnr_tb;
                  p, d, cell_min[p][d], cell_max[p][d], cell_count[p][d]);
       end
     end
-    if (test_name != "workload") begin
+    if (test_name != "workload" && test_name != "gaps") begin
       return;
     end
 
