@@ -63,6 +63,9 @@
       "+test=core_reset",
       "+test=axil_reset",
       "+test=errors",
+      "+test=cancel",
+      "+test=flush_drop",
+      "+test=cosited",
       "+test=table"
     ]
   },

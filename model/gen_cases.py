@@ -34,6 +34,9 @@ TAIL_CYCLES        = 200
 AXIL_RESET_TAIL    = 4 * m.RESET_DELAY
 AXIL_RESET_PULSE   = 10
 
+# The three-cycle grid starts when the first core reset reaches the logic.
+GRID_ORIGIN        = RESET_CYCLES + m.RESET_DELAY
+
 OP_WRITE           = 1
 OP_READ            = 2
 OP_READ_RESP       = 3
@@ -738,6 +741,239 @@ def error_coverage(case, stream):
     return 'events at %s' % ', '.join('%s %d' % (name, cycle) for cycle, name in case.coverage['events'])
 
 
+# A cancel that reaches the line timers in the cycle after a line start is
+# the hazard. The beat that causes it lies on the first phase-2 cycle at least
+# two cycles after the line start, which is this beat of the line for a start
+# in phase 0, 1 and 2.
+HAZARD_BEAT        = {0: 2, 1: 4, 2: 3}
+
+CANCEL_PLANS       = [('gap', 5, 0), ('gap', 5, 1), ('gap', 5, 2), ('early', 5, 0),
+                      ('step_valid', 5, 1), ('frame_last', 5, 2), ('gap', 6, 1),
+                      ('flush_step', 12, 0), ('flush_step', 15, 2)]
+
+
+def grid_phase(cycle):
+    return (cycle - GRID_ORIGIN) % 3
+
+
+def single_beat(case, cur, ref, user=False, last=False):
+    case.line(cur, ref, user=user, length=1, last_at=0 if last else WIDTH - 1)
+
+
+def status_check(case, clear=True):
+    case.read(m.ADDRESS_STATUS)
+    if clear:
+        case.write(m.ADDRESS_STATUS, m.STATUS_STICKY)
+        case.read(m.ADDRESS_STATUS)
+
+
+def case_cancel():
+    case = Case('cancel', 109)
+    cur, ref = scene(case.random, 12, 3 * WIDTH, (-1, 1), (450, 600), (450, 600), (1.5, 5.0))
+    pieces = list(zip(stripes_of(cur), stripes_of(ref)))
+    table = variance_table(360, 2, 280, 1)
+    case.load_table(table, needed_entries(ref), at=SETUP_CYCLE)
+    start_stream(case, 12, 100)
+    events = []
+    for index, (name, line, phase) in enumerate(CANCEL_PLANS):
+        cur_part, ref_part = pieces[index % len(pieces)]
+        while grid_phase(case.now()) != phase:
+            case.idle(1)
+
+        # flush lines start where the next input line would
+        if name == 'flush_step':
+            last = case.stripe(cur_part, ref_part, user=True)
+            start = last + 1 + (line - 12) * WIDTH
+            event = start + HAZARD_BEAT[phase]
+            case.idle_until(event)
+            case.cycles.append([1, 1, 1, 0, 0, int(cur_part[0][0]), 0, 0, 0, int(ref_part[0][0])])
+            case.idle_until(last + m.FLUSH_CYCLES)
+        else:
+            for y in range(line):
+                case.line(cur_part[y], ref_part[y], user=(y == 0))
+            start = case.now()
+            event = start + HAZARD_BEAT[phase]
+            row_cur, row_ref = cur_part[line], ref_part[line]
+            if name == 'gap':
+                case.line(row_cur, row_ref, length=event - start)
+                case.idle(1)
+            elif name == 'early':
+                case.line(row_cur, row_ref, length=event - start + 1, last_at=event - start)
+            elif name == 'step_valid':
+                case.line(row_cur, row_ref, length=event - start + 1)
+                case.set_field(event, 'ref_tvalid', 0)
+            else:
+                case.line(row_cur, row_ref, length=event - start)
+                single_beat(case, cur_part[0], ref_part[0], user=True, last=True)
+        events.append((event, start, name))
+        assert case.now() > event
+        case.idle(100)
+        status_check(case)
+        case.idle_until(case.operations_end() + CLEARANCE)
+    case.coverage['events'] = events
+    finish(case)
+    return case
+
+
+def cancel_coverage(case, stream):
+    bits = {'gap': [m.STATUS_GAP], 'early': [m.STATUS_LENGTH], 'step_valid': [m.STATUS_STEP],
+            'frame_last': [m.STATUS_RESTART, m.STATUS_LENGTH], 'flush_step': [m.STATUS_STEP]}
+    expected = [(cycle, bit) for cycle, _, name in case.coverage['events'] for bit in bits[name]]
+    assert stream.events == expected, (stream.events, expected)
+    for (cycle, start, name), plan in zip(case.coverage['events'], CANCEL_PLANS):
+        assert grid_phase(start) == plan[2] and cycle - start == HAZARD_BEAT[plan[2]], (name, start, cycle)
+        assert grid_phase(cycle) == 2, (name, cycle)
+    phases = {grid_phase(start) for _, start, name in case.coverage['events'] if name == 'gap'}
+    assert phases == {0, 1, 2}, phases
+    listed = [len(s.beats) for s in stream.stripes]
+    assert listed == [0] * 6 + [WIDTH] + [12 * WIDTH] * 2, listed
+    reads = [o.expected for o in case.operations if o.op == OP_READ]
+    expected_reads = [sum(bits[name]) | m.STATUS_WAIT for name, _, _ in CANCEL_PLANS]
+    assert reads[0::2] == expected_reads and reads[1::2] == [m.STATUS_WAIT] * len(CANCEL_PLANS), reads
+    return 'cancels at %s' % ', '.join('%s line %d beat %d (cycle %d, phase %d)'
+                                      % (name, plan[1], cycle - start, cycle, grid_phase(start))
+                                      for (cycle, start, name), plan in zip(case.coverage['events'],
+                                                                            CANCEL_PLANS))
+
+
+# Frame starts in the flush after a DROP, by latest offset from the stripe's
+# last beat and grid phase (None keeps the offset).
+DROP_OFFSET        = 11
+RESTART_PLANS      = [(16, 0), (312, 0), (312, 1), (312, 2), (m.FLUSH_CYCLES - 1, None)]
+LENGTH_PLANS       = [(312, 0), (312, 1), (312, 2)]
+
+
+def phase_offset(last, offset, phase):
+    if phase is None:
+        return offset
+    return offset - (grid_phase(last + offset) - phase) % 3
+
+
+def case_flush_drop():
+    case = Case('flush_drop', 110)
+    cur, ref = scene(case.random, 8, 4 * WIDTH, (2, -1), (450, 600), (450, 600), (1.5, 5.0))
+    pieces = list(zip(stripes_of(cur), stripes_of(ref)))
+    table = variance_table(340, 2, 270, 1)
+    case.load_table(table, needed_entries(ref), at=SETUP_CYCLE)
+    start_stream(case, 8, 60)
+    events = []
+
+    # chain of stripes, each begun by a frame start in the flush of the one before
+    last = case.stripe(pieces[0][0], pieces[0][1], user=True)
+    for index, plan in enumerate(RESTART_PLANS):
+        cur_part, ref_part = pieces[(index + 1) % len(pieces)]
+        offset = phase_offset(last, *plan)
+        case.idle_until(last + DROP_OFFSET)
+        single_beat(case, cur_part[0], ref_part[0])
+        case.idle_until(last + offset)
+        events.append((last + DROP_OFFSET, last + offset, 'restart'))
+        first = case.now()
+        last = case.stripe(cur_part, ref_part, user=True)
+        at = first + 3 * WIDTH
+        case.read(m.ADDRESS_STATUS, at=at)
+        case.write(m.ADDRESS_STATUS, m.STATUS_STICKY, at=at)
+        case.read(m.ADDRESS_STATUS, at=at)
+
+    # flush after a DROP runs to its end
+    case.idle_until(last + DROP_OFFSET)
+    single_beat(case, pieces[0][0][0], pieces[0][1][0])
+    events.append((last + DROP_OFFSET, None, 'busy'))
+    case.read(m.ADDRESS_STATUS, at=last + m.FLUSH_CYCLES + CLEARANCE)
+    case.write(m.ADDRESS_STATUS, m.STATUS_STICKY, at=last + m.FLUSH_CYCLES + CLEARANCE)
+    case.idle_until(case.operations_end() + CLEARANCE)
+
+    # frame start with tlast in the flush after a DROP
+    for index, plan in enumerate(LENGTH_PLANS):
+        cur_part, ref_part = pieces[index % len(pieces)]
+        last = case.stripe(cur_part, ref_part, user=True)
+        offset = phase_offset(last, *plan)
+        case.idle_until(last + DROP_OFFSET)
+        single_beat(case, cur_part[0], ref_part[0])
+        case.idle_until(last + offset)
+        single_beat(case, cur_part[1], ref_part[1], user=True, last=True)
+        events.append((last + DROP_OFFSET, last + offset, 'length'))
+        case.idle(100)
+        status_check(case)
+        case.idle_until(case.operations_end() + CLEARANCE)
+
+    # DROP in the last cycle of the flush, then a frame start that restarts nothing
+    last = case.stripe(pieces[1][0], pieces[1][1], user=True)
+    case.idle_until(last + m.FLUSH_CYCLES - 1)
+    single_beat(case, pieces[1][0][0], pieces[1][1][0])
+    events.append((last + m.FLUSH_CYCLES - 1, None, 'last_cycle'))
+    case.idle(100)
+    status_check(case)
+    case.idle_until(case.operations_end() + CLEARANCE)
+    last = case.stripe(pieces[2][0], pieces[2][1], user=True)
+    case.read(m.ADDRESS_STATUS, at=last + m.FLUSH_CYCLES + CLEARANCE)
+    case.coverage['events'] = events
+    finish(case, last)
+    return case
+
+
+def flush_drop_coverage(case, stream):
+    expected = []
+    for drop, restart, name in case.coverage['events']:
+        expected.append((drop, m.STATUS_DROP))
+        if name == 'restart':
+            expected.append((restart, m.STATUS_RESTART))
+        elif name == 'length':
+            expected += [(restart, m.STATUS_RESTART), (restart, m.STATUS_LENGTH)]
+    assert stream.events == expected, (stream.events, expected)
+    restarts = [restart for _, restart, name in case.coverage['events'] if name != 'busy' and restart]
+    flushes = [s.flush_end for s in stream.stripes if s.flush_end >= 0]
+    assert all(any(end - m.FLUSH_CYCLES < cycle < end for end in flushes) for cycle in restarts)
+    for name in ('restart', 'length'):
+        phases = {grid_phase(r) for _, r, n in case.coverage['events'] if n == name}
+        assert phases == {0, 1, 2}, (name, phases)
+    assert case.coverage['events'][4][1] - case.coverage['events'][4][0] + DROP_OFFSET == m.FLUSH_CYCLES - 1
+    outcomes = [s.outcome for s in stream.stripes]
+    assert outcomes == ['restart'] * 5 + ['complete'] + ['restart'] * 3 + ['complete'] * 2, outcomes
+    reads = [o.expected for o in case.operations if o.op == OP_READ]
+    drop_restart = m.STATUS_DROP | m.STATUS_RESTART
+    assert reads[:10] == [drop_restart | m.STATUS_BUSY, m.STATUS_BUSY] * 5, reads
+    assert reads[10] == m.STATUS_DROP | m.STATUS_WAIT, reads
+    assert reads[11:17] == [drop_restart | m.STATUS_LENGTH | m.STATUS_WAIT, m.STATUS_WAIT] * 3, reads
+    assert reads[17:] == [m.STATUS_DROP | m.STATUS_WAIT, m.STATUS_WAIT, 0], reads
+    return 'DROP then frame start at %s' % ', '.join(
+        '%s +%d (phase %d)' % (name, r - d + DROP_OFFSET, grid_phase(r))
+        for d, r, name in case.coverage['events'] if r)
+
+
+def case_cosited():
+    case = Case('cosited', 111)
+    table = np.full(m.TABLE_ENTRIES, 0x04000400, dtype=np.int64)
+    case.load_table(table, at=SETUP_CYCLE)
+    start_stream(case, 8, 0)
+
+    # single co-sited pair on flat content
+    flat = np.full((8, WIDTH), (512 << 10) | 512, dtype=np.int64)
+    cur = np.array(flat)
+    cur[2, 1] = (520 << 10) | 512
+    cur[2, 2] = (512 << 10) | 552
+    last = case.stripe(cur, flat, user=True)
+
+    # mixed content
+    case.idle_until(next_stripe_start(case, last))
+    mixed_cur, mixed_ref = scene(case.random, 8, WIDTH, (1, 0), (300, 760), (300, 760), (3.0, 12.0))
+    last = case.stripe(mixed_cur, mixed_ref, gaps=1)
+    finish(case, last)
+    return case
+
+
+def cosited_coverage(case, stream):
+    first, mixed = [s.result for s in stream.stripes]
+    assert first.out_c[2, 1] == 514, first.out_c[2, 1]
+    differ = []
+    for result, stripe in zip((first, mixed), stream.stripes):
+        odd = np.arange(1, WIDTH, 2)
+        own = np.maximum(result.gain0_c[:, odd], stripe.floor)
+        cosited = np.maximum(own, result.gain_y[:, odd - 1])
+        differ.append(int((cosited != np.maximum(own, result.gain_y[:, odd])).sum()))
+    assert differ[0] >= 1 and differ[1] > 100, differ
+    return 'Cr gains that differ from those of the pixel\'s own luma: %s' % differ
+
+
 def case_table():
     case = Case('table', 108)
     case.idle(IDLE_CYCLES)
@@ -823,9 +1059,10 @@ def emit(case):
 
 
 BUILDERS = [case_workload, case_gaps, case_frame, case_motion, case_core_reset,
-            case_axil_reset, case_errors, case_table]
+            case_axil_reset, case_errors, case_cancel, case_flush_drop, case_cosited, case_table]
 COVERAGE = {'frame': frame_coverage, 'motion': motion_coverage, 'core_reset': core_reset_coverage,
-            'axil_reset': axil_reset_coverage, 'errors': error_coverage}
+            'axil_reset': axil_reset_coverage, 'errors': error_coverage, 'cancel': cancel_coverage,
+            'flush_drop': flush_drop_coverage, 'cosited': cosited_coverage}
 
 
 def main(names):

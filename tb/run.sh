@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-CASES="workload gaps frame motion core_reset axil_reset errors table"
+CASES="workload gaps frame motion core_reset axil_reset errors cancel flush_drop cosited table"
 PERIOD_NS=0.889
 SEED=${SEED:-1}
 WORK=build/bench

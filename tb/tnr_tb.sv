@@ -6,7 +6,7 @@
 
 module tnr_tb;
 
-  localparam int    CASE_COUNT             = 8;
+  localparam int    CASE_COUNT             = 11;
   localparam string CASE_NAME [CASE_COUNT] = '{
     "workload",
     "gaps",
@@ -15,6 +15,9 @@ module tnr_tb;
     "core_reset",
     "axil_reset",
     "errors",
+    "cancel",
+    "flush_drop",
+    "cosited",
     "table"
   };
 
@@ -34,6 +37,11 @@ module tnr_tb;
   localparam int ERROR_LIMIT     = 10;
   localparam int HEIGHT_DEFAULT  = 2160;
   localparam int STRIPE_GAP      = 1017;
+
+  // The lists of cut stripes hold every beat that can leave before a cancel
+  // reaches the output only while the cancel takes at most the port latency
+  // (56 cycles) less 13, so a later beat of a cancelled stripe is an error.
+  localparam int CANCEL_LIMIT    = 43;
 
   localparam logic [47:0] STIM_EMPTY   = '1;
   localparam logic [79:0] AXIL_EMPTY   = '1;
@@ -935,6 +943,11 @@ module tnr_tb;
   int   block_row_beats;
   int   steady_cycles;
   int   steady_beats;
+  int   tail_cancel;
+  int   tail_beats;
+  int   tail_most_beats;
+  int   tail_most_cycles;
+  int   tail_cancels;
 
   function automatic string beat_text(input logic tuser, input logic tlast, input logic [19:0] data);
     return $sformatf("tuser %0d tlast %0d Y %0d C %0d", tuser, tlast, data[9:0], data[19:10]);
@@ -972,7 +985,35 @@ module tnr_tb;
     block_row_beats = 0;
     steady_cycles   = 0;
     steady_beats    = 0;
+    tail_cancel      = -1;
+    tail_beats       = 0;
+    tail_most_beats  = 0;
+    tail_most_cycles = 0;
+    tail_cancels     = 0;
   end
+
+  // Latest cancel before a beat whose stripe began earlier. A stripe that
+  // begins at or after the cancel cannot send its first row within
+  // ROWS_AHEAD lines, so until then every beat is of a cancelled stripe.
+  function automatic int cancel_before(input int beat_cycle);
+    int latest;
+    latest = -1;
+    foreach (cancel_cycles[i]) begin
+      if (cancel_cycles[i] < beat_cycle && cancel_cycles[i] > latest) begin
+        latest = cancel_cycles[i];
+      end
+    end
+    if (latest < 0) begin
+      return -1;
+    end
+    for (int s = 0; s < input_stripes && s < LINE_DEPTH; s++) begin
+      if (!stripe_dropped[s] && line_start[stripe_first[s]] >= latest
+          && line_start[stripe_first[s]] + ROWS_AHEAD * WIDTH <= beat_cycle) begin
+        return -1;
+      end
+    end
+    return latest;
+  endfunction
 
   always @(posedge clk) begin : monitor
     logic [31:0] expected;
@@ -987,8 +1028,30 @@ module tnr_tb;
     end
 
     if (core_armed && out_tvalid) begin
+      int cancelled_at;
       idle_cycles = 0;
       beats_seen  = beats_seen + 1;
+
+      // beats of a cancelled stripe after the beat that cancelled it
+      cancelled_at = cancel_before(beat_cycle);
+      if (cancelled_at >= 0) begin
+        if (cancelled_at != tail_cancel) begin
+          tail_cancel  = cancelled_at;
+          tail_beats   = 0;
+          tail_cancels = tail_cancels + 1;
+        end
+        tail_beats = tail_beats + 1;
+        if (tail_beats > tail_most_beats) begin
+          tail_most_beats = tail_beats;
+        end
+        if (beat_cycle - cancelled_at > tail_most_cycles) begin
+          tail_most_cycles = beat_cycle - cancelled_at;
+        end
+        if (beat_cycle - cancelled_at > CANCEL_LIMIT) begin
+          fail($sformatf("output beat (%s) of a stripe cancelled %0d cycles before, in cycle %0d",
+                         beat_text(out_tuser, out_tlast, out_tdata), beat_cycle - cancelled_at, cancelled_at));
+        end
+      end
 
       // A stripe whose output line was cut sends no further beat. Every cancel
       // and reset makes the block wait for tuser, so the next beat to leave is
@@ -1312,6 +1375,9 @@ module tnr_tb;
         $display("FIGURE pixels_per_cycle %0.4f", real'(steady_beats) / real'(steady_cycles));
       end
     end
+
+    $display("BENCH cancel tail: %0d cancels followed by output, at most %0d beats and %0d cycles after the cancelling beat",
+             tail_cancels, tail_most_beats, tail_most_cycles);
 
 `ifdef TNR_WHITE_BOX
     report_white_box();
