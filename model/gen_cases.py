@@ -839,6 +839,8 @@ def cancel_coverage(case, stream):
 # Frame starts in the flush after a DROP, by latest offset from the stripe's
 # last beat and grid phase (None keeps the offset).
 DROP_OFFSET        = 11
+IGNORED_OFFSET     = 200
+BUSY_READ_OFFSET   = 500
 RESTART_PLANS      = [(16, 0), (312, 0), (312, 1), (312, 2), (m.FLUSH_CYCLES - 1, None)]
 LENGTH_PLANS       = [(312, 0), (312, 1), (312, 2)]
 
@@ -874,10 +876,15 @@ def case_flush_drop():
         case.write(m.ADDRESS_STATUS, m.STATUS_STICKY, at=at)
         case.read(m.ADDRESS_STATUS, at=at)
 
-    # flush after a DROP runs to its end
+    # flush after a DROP runs to its end, ignoring an out-of-step beat, with
+    # BUSY and WAIT both read during it
     case.idle_until(last + DROP_OFFSET)
     single_beat(case, pieces[0][0][0], pieces[0][1][0])
     events.append((last + DROP_OFFSET, None, 'busy'))
+    case.idle_until(last + IGNORED_OFFSET)
+    single_beat(case, pieces[0][0][1], pieces[0][1][1])
+    case.set_field(last + IGNORED_OFFSET, 'ref_tvalid', 0)
+    case.read(m.ADDRESS_STATUS, at=last + BUSY_READ_OFFSET)
     case.read(m.ADDRESS_STATUS, at=last + m.FLUSH_CYCLES + CLEARANCE)
     case.write(m.ADDRESS_STATUS, m.STATUS_STICKY, at=last + m.FLUSH_CYCLES + CLEARANCE)
     case.idle_until(case.operations_end() + CLEARANCE)
@@ -932,9 +939,10 @@ def flush_drop_coverage(case, stream):
     reads = [o.expected for o in case.operations if o.op == OP_READ]
     drop_restart = m.STATUS_DROP | m.STATUS_RESTART
     assert reads[:10] == [drop_restart | m.STATUS_BUSY, m.STATUS_BUSY] * 5, reads
-    assert reads[10] == m.STATUS_DROP | m.STATUS_WAIT, reads
-    assert reads[11:17] == [drop_restart | m.STATUS_LENGTH | m.STATUS_WAIT, m.STATUS_WAIT] * 3, reads
-    assert reads[17:] == [m.STATUS_DROP | m.STATUS_WAIT, m.STATUS_WAIT, 0], reads
+    assert reads[10] == m.STATUS_DROP | m.STATUS_BUSY | m.STATUS_WAIT, reads
+    assert reads[11] == m.STATUS_DROP | m.STATUS_WAIT, reads
+    assert reads[12:18] == [drop_restart | m.STATUS_LENGTH | m.STATUS_WAIT, m.STATUS_WAIT] * 3, reads
+    assert reads[18:] == [m.STATUS_DROP | m.STATUS_WAIT, m.STATUS_WAIT, 0], reads
     return 'DROP then frame start at %s' % ', '.join(
         '%s +%d (phase %d)' % (name, r - d + DROP_OFFSET, grid_phase(r))
         for d, r, name in case.coverage['events'] if r)

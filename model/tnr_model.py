@@ -450,8 +450,8 @@ def run_stream(stimulus, writes=(), reads=(), registers=None, search_range=SEARC
     def set_state(cycle, new_state):
         nonlocal state
         state = new_state
-        busy = new_state in ('line', 'blank', 'flush')
-        waiting = new_state == 'wait'
+        busy = new_state in ('line', 'blank', 'flush', 'dropped')
+        waiting = new_state in ('wait', 'dropped')
         if not states or states[-1][1:] != (busy, waiting):
             states.append((cycle, busy, waiting))
 
@@ -501,8 +501,8 @@ def run_stream(stimulus, writes=(), reads=(), registers=None, search_range=SEARC
             registers.reset()
         while next_read < len(reads) and reads[next_read].cycle <= cycle:
             read = reads[next_read]
-            read.result = registers.read(read.address, state in ('line', 'blank', 'flush'),
-                                         state == 'wait')
+            read.result = registers.read(read.address, state in ('line', 'blank', 'flush', 'dropped'),
+                                         state in ('wait', 'dropped'))
             next_read += 1
 
         # core reset
@@ -512,7 +512,7 @@ def run_stream(stimulus, writes=(), reads=(), registers=None, search_range=SEARC
             continue
 
         # flush end
-        if state == 'flush' and cycle >= stripe.flush_end:
+        if state in ('flush', 'dropped') and cycle >= stripe.flush_end:
             stripe.outcome = 'complete'
             stripe.end_cycle = cycle
             after_drop = stripe.dropped
@@ -528,21 +528,21 @@ def run_stream(stimulus, writes=(), reads=(), registers=None, search_range=SEARC
             if state == 'line':
                 error(cycle, STATUS_GAP, 'gap')
             continue
-        if state == 'wait' and not (pix_valid and ref_valid and user and stimulus.ref_user[cycle]):
+        if state in ('wait', 'dropped') and not (pix_valid and ref_valid and user and stimulus.ref_user[cycle]):
             continue
         if (pix_valid != ref_valid or user != stimulus.ref_user[cycle]
                 or last != stimulus.ref_last[cycle]):
             error(cycle, STATUS_STEP, 'step')
             continue
-        if user and state in ('line', 'blank', 'flush'):
+        if user and state in ('line', 'blank', 'flush', 'dropped'):
             flag(cycle, STATUS_RESTART)
             cancel(cycle, 'restart')
         elif not user and state == 'flush':
-            # The flush goes on and the stripe completes; the block then
-            # waits for the next frame start.
-            if not stripe.dropped:
-                flag(cycle, STATUS_DROP)
+            # The flush goes on and the stripe completes, but every later
+            # beat is ignored until a frame start, so WAIT reads 1.
+            flag(cycle, STATUS_DROP)
             stripe.dropped = True
+            set_state(cycle, 'dropped')
             continue
         starting = bool(user) or state == 'ready'
         position = 0 if starting else column
