@@ -218,8 +218,10 @@ the bench's workload and frame runs.
 3. Errors and frame start
 =========================
 
-A beat with ``tvalid`` and ``tuser`` on both inputs always starts a new frame.
-If a stripe or its flush is in progress, it is cancelled and RESTART is set.
+A beat with ``tvalid`` and ``tuser`` on both inputs and the same ``tlast`` on
+both starts a new frame. If a stripe or its flush is in progress, it is
+cancelled and RESTART is set. A beat with ``tuser`` on both inputs whose
+``tlast`` differs is a STEP error and starts no frame.
 The errors below each set their STATUS bit, cancel the stripe in progress and
 make the block ignore every beat until the next beat with ``tuser`` on both
 inputs.
@@ -236,19 +238,25 @@ inputs.
    * - ``tvalid`` low inside a line
      - GAP
      - stripe cancelled, wait for frame start
-   * - inputs out of step (``tvalid``, ``tuser`` or ``tlast`` differ)
+   * - inputs out of step (``tvalid``, ``tuser`` or ``tlast`` differ), also during a flush that has dropped no beat
      - STEP
-     - stripe cancelled, wait for frame start
-   * - a beat during the flush
+     - stripe or flush cancelled, wait for frame start
+   * - a beat in step during the flush
      - DROP
      - beat dropped, stripe output completes, wait for frame start
    * - ``tuser`` inside a stripe or flush
      - RESTART
      - stripe cancelled, the beat starts a new frame
 
-A cancelled stripe sends no further output beats once the cancel reaches the
-output stage, so an output line in progress ends without ``out_tlast``. The
-number of beats of a cancelled stripe that still leave is not specified.
+An out-of-step beat sets STEP alone, also where it would fit GAP or LENGTH.
+From a dropped beat on, the block ignores every beat of the flush, in step or
+not, and sets no bit for it, and WAIT reads 1.
+
+The edge of a beat is the ``clk`` rising edge at which its ``tvalid`` is
+sampled high. A cancelled stripe sends no output beat later than 3 cycles
+after the edge of the beat that causes the cancel, so at most 3 of its beats
+still leave, each the stripe's own beat in its own slot. An output line in
+progress therefore ends without ``out_tlast``.
 
 4. Resets
 =========
@@ -275,14 +283,17 @@ after the port rises. The table below gives each reset alone.
    * - variance table contents
      - kept
      - kept
+   * - STATUS
+     - BUSY reads 0 and WAIT reads 1 from the edge at which the reset takes effect
+     - set to its reset value
    * - table accesses from AXI4-Lite
      - served
-     - a waiting access is cancelled and gets no response
+     - a waiting access is cancelled and gets no response; an access that has no response when the reset acts may have been performed
    * - AXI4-Lite ports
      - served
      - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low
    * - status events from the video pipeline
-     - none are raised
+     - none are raised; events from beats in the last 2 cycles before the reset takes effect may be lost
      - events raised during the reset are not recorded
 
 A beat in the first cycles after ``rst_n`` rises is ignored until the
@@ -297,7 +308,10 @@ requires.
 
 The slave has 32-bit data and a 12-bit byte address, of which bits 1:0 are
 ignored. The table below gives the map. Other addresses return SLVERR, read
-data 0, and writes to them are ignored. Byte strobes are honoured everywhere.
+data 0, and writes to them are ignored. A write to the read-only ID register
+is ignored and answered OKAY. Byte strobes are honoured everywhere. The slave
+serves one transaction at a time, so an access behind a waiting table access
+waits with it.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -316,7 +330,7 @@ data 0, and writes to them are ignored. Byte strobes are honoured everywhere.
      - HEIGHT
      - RW
      - 0x00000870
-     - 11:2 stripe height ``H`` over 4 (2160 at reset); 1:0 read as 0; a write of ``H`` below 4 sets 4
+     - 11:2 stripe height ``H`` over 4 (2160 at reset); 1:0 read as 0; a write of ``H`` below 4, after byte strobes, sets 4
    * - 0x008
      - GAIN_FLOOR
      - RW
@@ -336,6 +350,38 @@ data 0, and writes to them are ignored. Byte strobes are honoured everywhere.
 BUSY is 1 while a stripe or its flush is in progress. WAIT is 1 while the
 block ignores beats until a frame start. Unused register bits read 0.
 
+The table below gives when STATUS changes, for a beat at edge ``k`` (section
+3). A read returns a change if its AR handshake is at or after the edge
+given in the last column.
+
+.. list-table:: STATUS timing
+   :header-rows: 1
+
+   * - Event
+     - Change
+     - Edge of the change
+     - Earliest AR handshake that returns it
+   * - error, DROP or RESTART beat
+     - sticky bit set
+     - first ``axil_clk`` edge at or after ``k + 2``
+     - the same edge
+   * - first beat of a stripe
+     - BUSY 1, WAIT 0
+     - ``k + 1``
+     - first ``axil_clk`` edge at or after ``k``
+   * - error beat that cancels a stripe
+     - BUSY 0, WAIT 1
+     - ``k + 1``
+     - first ``axil_clk`` edge at or after ``k``
+   * - dropped beat
+     - WAIT 1, BUSY stays 1
+     - ``k + 1``
+     - first ``axil_clk`` edge at or after ``k``
+   * - end of a flush
+     - BUSY 0
+     - one cycle after the stripe's last output beat, 1017 cycles after its last input beat
+     - first ``axil_clk`` edge at or after the last output beat
+
 6. Requests that meet
 =====================
 
@@ -350,12 +396,12 @@ below.
    * - AXI4-Lite table access and a blend table read in the same cycle
      - the blend read goes first; the access waits for a cycle without a blend read, which during a stripe with no blanking can be the end of its flush
    * - write and read arriving at the slave in the same cycle
-     - the write is completed first, then the read
+     - a write arrives in the first cycle in which AWVALID and WVALID are both high; it is taken ahead of an ARVALID of that cycle and completed first, then the read
    * - write and read of one table entry
      - one transaction at a time, so the read returns the value written by any write that completed before it
    * - AXI4-Lite table write during a stripe
      - the blend reads the new value from the cycle after the write; which pixels that is depends on the write's cycle, so the table is to be loaded between frames
    * - register write and a stripe start in the same ``clk`` cycle
-     - the stripe latches the value held before the write
+     - a register write takes effect at the ``axil_clk`` edge that raises BVALID, 2 ``clk`` cycles after its AW/W handshake; a stripe whose first beat is at that edge or later latches the new value, an earlier one the value held before
    * - STATUS event and a write-1-to-clear of the same bit
      - the event wins and the bit stays set

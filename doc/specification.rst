@@ -150,16 +150,20 @@ cycles, so the port latency does not depend on where the blanking ends.
 3.2 Frame start, errors and recovery
 ------------------------------------
 
-A beat with ``tvalid`` and ``tuser`` on both inputs always starts a new frame,
-at column 0 of line 0 of a new stripe. A stripe or flush that was in progress
-is cancelled and its remaining output is not sent, so an output line in
-progress ends without ``tlast``. The RESTART status bit is set.
+A beat with ``tvalid`` and ``tuser`` on both inputs and the same ``tlast`` on
+both starts a new frame, at column 0 of line 0 of a new stripe. A stripe or
+flush that was in progress is cancelled and its remaining output is not sent,
+so an output line in progress ends without ``tlast``. The RESTART status bit
+is set. A beat with ``tuser`` on both inputs whose ``tlast`` differs is a STEP
+error and starts no frame.
 
 The errors below each set their status bit, cancel the stripe in the same way,
 and make the block ignore beats until the next beat with ``tuser``. A beat
-without ``tuser`` that arrives during a flush is dropped and sets DROP, but the
-flush goes on and the stripe's output completes. The block then ignores beats
-until the next beat with ``tuser``.
+without ``tuser`` that arrives in step on both inputs during a flush is dropped
+and sets DROP, but the flush goes on and the stripe's output completes. From
+the dropped beat on, the block ignores every beat of the flush, and WAIT reads
+1, until the next beat with ``tuser``. An out-of-step beat during a flush
+that has dropped no beat sets STEP and cancels the flush.
 
 .. list-table:: Input errors
    :header-rows: 1
@@ -172,6 +176,8 @@ until the next beat with ``tuser``.
      - ``tvalid`` low inside a line
    * - STEP
      - ``pix_tvalid`` differs from ``ref_tvalid``, or ``tuser`` or ``tlast`` differ on a beat
+
+An out-of-step beat sets STEP alone, also where it would fit GAP or LENGTH.
 
 After a core reset the block also ignores beats until a beat with ``tuser``.
 The stripe and line counters therefore realign at the next frame start after
@@ -391,11 +397,12 @@ The table below lists them.
 6. Latency and timing budget
 ============================
 
-The latency from the blend's current-buffer read to the registered output is
-the same for every pixel and content, and at most 25 cycles. It is at most 23
-cycles: 2 to 4 cycles from the read to the blend's input (read, data register
-and the pixel's position in its word), 16 cycles of blend pipeline, and 0 to 2
-cycles of output alignment. The port latency, from the first input beat of
+The latency from the blend's current-buffer read to the registered output
+depends only on the pixel's position in its word and on its line's grid
+delay, never on content, and is at most 25 cycles. It is 19 to 23 cycles: 3
+to 5 cycles from the read to the blend's input (read, data register and the
+pixel's position in its word), 16 cycles of blend pipeline, and 0 to 2 cycles
+of output alignment. The port latency, from the first input beat of
 line ``n`` to the first output beat of row ``n-5``, is 56 cycles at
 ``SEARCH_RANGE`` 4. The Schedule chapter gives the offsets and the pipeline
 stages that make these up.
@@ -666,8 +673,9 @@ after the clock tree and to 16 ps at global route (36 ps for paths from
 inputs), and the SRAM inputs get buffers at their pins at global route up
 to 26 ps. These figures add the drift from global route to extraction to
 the margins. On the extracted database the ECO swaps threshold-voltage
-flavours towards 12 ps at every endpoint. A routed ECO that adds buffers
-there is not yet in use.
+flavours towards 13 ps at every endpoint. What the swaps leave below 13 ps
+(23 ps at SRAM inputs) gets hold buffers, placed with every other cell
+locked, and every signal net is then routed again from its route guides.
 
 9. RTL freeze
 =============

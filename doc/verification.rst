@@ -24,9 +24,9 @@ AXI4-Lite rules at the ports. The design's own assertions check the SRAM
 schedule: at most one access a cycle on every SRAM, no FIFO overflow, and a
 row tag on every SRAM read that equals the row the read expects.
 
-Three rules cannot be seen at the ports, and the bench checks them on nets
-inside the design in every cycle. The table below lists these white-box
-checks. They are built only when ``TNR_WHITE_BOX`` is defined, which
+Three rules and one figure cannot be seen at the ports, and the bench checks
+them on nets inside the design in every cycle. The table below lists these
+white-box checks. They are built only when ``TNR_WHITE_BOX`` is defined, which
 ``tb/run.sh`` does (section 4).
 
 .. list-table:: White-box checks
@@ -44,6 +44,9 @@ checks. They are built only when ``TNR_WHITE_BOX`` is defined, which
    * - reference write FIFO
      - the FIFO holds at most one entry
      - ``u_ref_buffer.fifo_count``
+   * - blend latency
+     - every output pixel is paired with the current buffer's blend read of its word, and the cycles between them are reported by pixel position and line delay; the own check ``port_latency`` judges them against specification, section 6
+     - ``u_cur_buffer.blend_reads``, ``u_input.line_delay``
 
 The FIFO rule follows from the schedule. Reference writes are pushed on phase 2
 of the three-cycle grid, one every three cycles, and the FIFO pops on the same
@@ -55,7 +58,7 @@ first late read of the next line.
 2. Bench runs
 =============
 
-The bench has eight runs. The table below gives what each covers.
+The bench has eleven runs. The table below gives what each covers.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -76,6 +79,12 @@ The bench has eight runs. The table below gives what each covers.
      - AXI4-Lite reset in mid-stripe with a table read waiting, registers back to their defaults, an access in the first cycle after the reset
    * - ``errors``
      - LENGTH (early and missing ``tlast``), GAP, STEP (``tvalid`` and ``tuser``), DROP and RESTART, each on an even and an odd cycle, STATUS read and cleared after each
+   * - ``cancel``
+     - stripes of 12 lines cancelled by the beat on the first phase-2 cycle at least two cycles after a line start: GAP in line 5 in each grid phase, early ``tlast``, STEP, a frame start with ``tlast``, GAP in line 6, out-of-step beats after flush lines 0 and 3 begin
+   * - ``flush_drop``
+     - a DROP 11 cycles after a stripe's last beat, then frame starts in its flush at 16 to 1016 cycles in each grid phase (RESTART), frame starts with ``tlast`` (RESTART and LENGTH), an ignored out-of-step beat and BUSY and WAIT read in a flush that runs to its end, a DROP in a flush's last cycle
+   * - ``cosited``
+     - the co-sited chroma gain: one Cr whose own luma gain differs from the even pixel's, then mixed content with gaps of one cycle
    * - ``table``
      - ID, register defaults and byte strobes, every table entry written and read back, partial writes, unmapped addresses, write and read together
 
@@ -153,7 +162,7 @@ expected 0``), so the mutant shows as soon as an entry waits behind another.
 
 * The white-box checks name nets inside the design. They run only with
   ``tb/run.sh`` (``make sim``, in the continuous integration, and the own
-  check ``port_latency``, which runs the workload), which defines
+  check ``port_latency``, which runs the workload and gaps cases), which defines
   ``TNR_WHITE_BOX``. The sign-off rules forbid a
   bench that reaches inside the design, and its netlists lack these names, so
   the sign-off runs of the bench (``bench``, ``coverage``, ``mutants`` and
@@ -166,8 +175,9 @@ expected 0``), so the mutant shows as soon as an entry waits behind another.
   GAP in cycle 8 and in cycle 9 of line 5, and a five-cycle core reset during
   its run). The search clock check found no difference on any of them. The
   output checks fail there, since the expected beats were not regenerated.
-* The number of beats of a cancelled stripe that still leave is left open by
-  the specification, so the bench accepts any prefix of them.
+* The bench accepts any prefix of a cancelled stripe's beats that leaves
+  within the 3 cycles of interface specification, section 3, and fails a
+  later beat. It does not check that the beats in that window do leave.
 * The port latency and throughput are measured only in runs without a
   cancelled stripe or a second core reset.
 * The row tag holds the row number modulo 16, so it cannot tell a stale row

@@ -38,10 +38,10 @@ module tnr_tb;
   localparam int HEIGHT_DEFAULT  = 2160;
   localparam int STRIPE_GAP      = 1017;
 
-  // The lists of cut stripes hold every beat that can leave before a cancel
-  // reaches the output only while the cancel takes at most the port latency
-  // (56 cycles) less 13, so a later beat of a cancelled stripe is an error.
-  localparam int CANCEL_LIMIT    = 43;
+  // No beat of a cancelled stripe may leave later than 3 cycles after the
+  // beat that cancels it (interface specification, section 3). The lists of
+  // cut stripes are complete for any limit up to 43 cycles.
+  localparam int CANCEL_LIMIT    = 3;
 
   localparam logic [47:0] STIM_EMPTY   = '1;
   localparam logic [79:0] AXIL_EMPTY   = '1;
