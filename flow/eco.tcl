@@ -264,6 +264,52 @@ for {set round 0} {$round < $::env(HOLD_ROUNDS) && [worst_hold] < $hold_target} 
 lassign [pad_sram_inputs $::env(ECO_SRAM_HOLD_PS) $::env(SRAM_SETUP_FLOOR_PS) $::env(SRAM_HOLD_BUFFER) sram_hold_eco 0] sram_buffers sram_short
 puts "eco: $sram_buffers buffers at SRAM inputs, [llength $sram_short] inputs left short of $::env(ECO_SRAM_HOLD_PS) ps"
 
+# Extracted check of the repair
+# The resizer judges a net that it has tried and given up by its own
+# estimate afterwards. In the first run of this stage at commit c1aeceb it
+# reported hold met at 13 ps, while one scan path it had left unchanged still
+# read 8.4 ps on the extracted parasitics and 8.3 ps after the final route.
+# So the extracted parasitics are read again, with the new cells' nets left
+# without wire, which only makes hold look worse, and every endpoint still
+# short of the margin gets a buffer next to its pin.
+proc pad_hold_endpoints {margin_ps setup_floor_ps buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set added 0
+  set left  {}
+  for {set round 0} {$round < 4} {incr round} {
+    set short {}
+    set left  {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_ps] {
+      set pin [get_property $path endpoint]
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+      if {[get_property $pin slack_max] < $setup_floor_ps} {
+        lappend left [get_full_name $pin]
+        continue
+      }
+      lappend short [list $pin $iterm]
+    }
+    puts [format "eco hold: round %d, %d endpoints under %.1f ps on the extracted parasitics, %d of them without setup room" \
+      $round [expr {[llength $short] + [llength $left]}] $margin_ps [llength $left]]
+    if {![llength $short]} break
+    foreach entry $short {
+      lassign $entry pin iterm
+      lassign [$iterm getAvgXY] found x y
+      set name "${prefix}_$added"
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr added
+    }
+  }
+  return [list $added $left]
+}
+
+foreach corner {slow fast} { read_spef -corner $corner $::build_dir/eco_before.spef }
+lassign [pad_hold_endpoints $::env(ECO_HOLD_MARGIN_PS) $::env(SRAM_SETUP_FLOOR_PS) $::env(SRAM_HOLD_BUFFER) hold_pad_eco] pad_buffers pad_short
+lassign [pad_sram_inputs $::env(ECO_SRAM_HOLD_PS) $::env(SRAM_SETUP_FLOOR_PS) $::env(SRAM_HOLD_BUFFER) sram_pad_eco 0] sram_pads sram_short
+puts [format "eco: extracted check, %d endpoint buffers and %d SRAM-input buffers, %d endpoints and %d SRAM inputs left short; hold WNS %.1f ps" \
+  $pad_buffers $sram_pads [llength $pad_short] [llength $sram_short] [sta::time_sta_ui [worst_hold]]]
+
 # A master that differs only in its threshold-voltage flavour has the same
 # footprint and pins.
 proc same_footprint {old new} {
@@ -381,6 +427,8 @@ dict for {master count} $added_cells { puts $handle [format "%-34s %10d" "  $mas
 puts $handle [format "%-34s %10d" "resized cells" $resized]
 puts $handle [format "%-34s %10d" "moved start cells" $moved]
 puts $handle [format "%-34s %10d" "removed cells" $removed]
+puts $handle [format "%-34s %10d" "endpoint buffers, extracted check" $pad_buffers]
+puts $handle [format "%-34s %10d" "endpoints short of margin" [llength $pad_short]]
 puts $handle [format "%-34s %10d" "SRAM inputs short of margin" [llength $sram_short]]
 puts $handle [format "%-34s %10d" "nets to route" [llength $unrouted]]
 close $handle
