@@ -569,8 +569,10 @@ leave short of the stage's margins is repaired with buffers in these steps:
 
 1. read the routed database and its extracted SPEF for each corner,
 2. open an incremental global route, repair hold to ``ECO_HOLD_MARGIN_PS``
-   (13 ps) and the SRAM inputs to ``ECO_SRAM_HOLD_PS`` (23 ps), then
-   legalize with every start cell locked, so that only the new cells move,
+   (13 ps) and the SRAM inputs to ``ECO_SRAM_HOLD_PS`` (23 ps), read the
+   extracted parasitics again and give every endpoint still short of its
+   margin a buffer next to its pin, then legalize with every start cell
+   locked, so that only the new cells move,
 3. remove the wires of every net that touches a new or changed cell and
    close the incremental global route,
 4. with ``ECO_REROUTE_ALL`` set to 1, remove the wires of every other

@@ -674,8 +674,9 @@ inputs), and the SRAM inputs get buffers at their pins at global route up
 to 26 ps. These figures add the drift from global route to extraction to
 the margins. On the extracted database the ECO swaps threshold-voltage
 flavours towards 13 ps at every endpoint. What the swaps leave below 13 ps
-(23 ps at SRAM inputs) gets hold buffers, placed with every other cell
-locked, and every signal net is then routed again from its route guides.
+(23 ps at SRAM inputs) gets hold buffers, checked again on the extracted
+parasitics and placed with every other cell locked, and every signal net is
+then routed again from its route guides.
 
 9. RTL freeze
 =============

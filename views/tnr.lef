@@ -22,7 +22,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.016 119.796 146.04 119.88 ;
+        RECT  129.312 119.796 129.336 119.88 ;
     END
   END axil_araddr[10]
   PIN axil_araddr[11]
@@ -30,7 +30,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.904 119.796 143.928 119.88 ;
+        RECT  128.736 119.796 128.76 119.88 ;
     END
   END axil_araddr[11]
   PIN axil_araddr[1]
@@ -46,7 +46,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.136 119.796 143.16 119.88 ;
+        RECT  127.2 119.796 127.224 119.88 ;
     END
   END axil_araddr[2]
   PIN axil_araddr[3]
@@ -54,7 +54,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.6 119.796 141.624 119.88 ;
+        RECT  128.352 119.796 128.376 119.88 ;
     END
   END axil_araddr[3]
   PIN axil_araddr[4]
@@ -62,7 +62,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.672 119.796 144.696 119.88 ;
+        RECT  128.448 119.796 128.472 119.88 ;
     END
   END axil_araddr[4]
   PIN axil_araddr[5]
@@ -70,7 +70,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.616 119.796 143.64 119.88 ;
+        RECT  127.872 119.796 127.896 119.88 ;
     END
   END axil_araddr[5]
   PIN axil_araddr[6]
@@ -78,7 +78,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.464 119.796 142.488 119.88 ;
+        RECT  128.256 119.796 128.28 119.88 ;
     END
   END axil_araddr[6]
   PIN axil_araddr[7]
@@ -86,7 +86,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.944 119.796 142.968 119.88 ;
+        RECT  128.064 119.796 128.088 119.88 ;
     END
   END axil_araddr[7]
   PIN axil_araddr[8]
@@ -94,7 +94,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.52 119.796 143.544 119.88 ;
+        RECT  128.16 119.796 128.184 119.88 ;
     END
   END axil_araddr[8]
   PIN axil_araddr[9]
@@ -102,7 +102,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.696 119.796 141.72 119.88 ;
+        RECT  129.12 119.796 129.144 119.88 ;
     END
   END axil_araddr[9]
   PIN axil_arready
@@ -110,7 +110,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.048 119.796 126.072 119.88 ;
+        RECT  127.392 119.796 127.416 119.88 ;
     END
   END axil_arready
   PIN axil_arvalid
@@ -118,7 +118,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.088 119.796 125.112 119.88 ;
+        RECT  126.816 119.796 126.84 119.88 ;
     END
   END axil_arvalid
   PIN axil_awaddr[0]
@@ -134,7 +134,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.712 119.796 143.736 119.88 ;
+        RECT  128.544 119.796 128.568 119.88 ;
     END
   END axil_awaddr[10]
   PIN axil_awaddr[11]
@@ -142,7 +142,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.576 119.796 144.6 119.88 ;
+        RECT  128.928 119.796 128.952 119.88 ;
     END
   END axil_awaddr[11]
   PIN axil_awaddr[1]
@@ -158,7 +158,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.768 119.796 144.792 119.88 ;
+        RECT  127.584 119.796 127.608 119.88 ;
     END
   END axil_awaddr[2]
   PIN axil_awaddr[3]
@@ -166,7 +166,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.792 119.796 141.816 119.88 ;
+        RECT  128.832 119.796 128.856 119.88 ;
     END
   END axil_awaddr[3]
   PIN axil_awaddr[4]
@@ -174,7 +174,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.288 119.796 144.312 119.88 ;
+        RECT  128.64 119.796 128.664 119.88 ;
     END
   END axil_awaddr[4]
   PIN axil_awaddr[5]
@@ -182,7 +182,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.48 119.796 144.504 119.88 ;
+        RECT  129.216 119.796 129.24 119.88 ;
     END
   END axil_awaddr[5]
   PIN axil_awaddr[6]
@@ -190,7 +190,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.272 119.796 142.296 119.88 ;
+        RECT  127.776 119.796 127.8 119.88 ;
     END
   END axil_awaddr[6]
   PIN axil_awaddr[7]
@@ -198,7 +198,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.656 119.796 142.68 119.88 ;
+        RECT  127.968 119.796 127.992 119.88 ;
     END
   END axil_awaddr[7]
   PIN axil_awaddr[8]
@@ -206,7 +206,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.424 119.796 143.448 119.88 ;
+        RECT  127.68 119.796 127.704 119.88 ;
     END
   END axil_awaddr[8]
   PIN axil_awaddr[9]
@@ -214,7 +214,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.176 119.796 142.2 119.88 ;
+        RECT  127.296 119.796 127.32 119.88 ;
     END
   END axil_awaddr[9]
   PIN axil_awready
@@ -222,7 +222,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.512 119.796 124.536 119.88 ;
+        RECT  127.488 119.796 127.512 119.88 ;
     END
   END axil_awready
   PIN axil_awvalid
@@ -230,7 +230,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.608 119.796 124.632 119.88 ;
+        RECT  127.008 119.796 127.032 119.88 ;
     END
   END axil_awvalid
   PIN axil_bready
@@ -246,7 +246,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.992 119.796 233.016 119.88 ;
+        RECT  226.464 119.796 226.488 119.88 ;
     END
   END axil_bresp[0]
   PIN axil_bresp[1]
@@ -254,7 +254,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.928 119.796 128.952 119.88 ;
+        RECT  123.36 119.796 123.384 119.88 ;
     END
   END axil_bresp[1]
   PIN axil_bvalid
@@ -262,7 +262,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.776 119.796 127.8 119.88 ;
+        RECT  125.568 119.796 125.592 119.88 ;
     END
   END axil_bvalid
   PIN axil_clk
@@ -270,7 +270,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.504 119.796 141.528 119.88 ;
+        RECT  141.696 119.796 141.72 119.88 ;
     END
   END axil_clk
   PIN axil_rdata[0]
@@ -278,7 +278,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.776 119.796 139.8 119.88 ;
+        RECT  139.008 119.796 139.032 119.88 ;
     END
   END axil_rdata[0]
   PIN axil_rdata[10]
@@ -286,7 +286,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.912 119.796 138.936 119.88 ;
+        RECT  141.792 119.796 141.816 119.88 ;
     END
   END axil_rdata[10]
   PIN axil_rdata[11]
@@ -294,7 +294,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.432 119.796 138.456 119.88 ;
+        RECT  142.56 119.796 142.584 119.88 ;
     END
   END axil_rdata[11]
   PIN axil_rdata[12]
@@ -302,7 +302,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.68 119.796 139.704 119.88 ;
+        RECT  140.736 119.796 140.76 119.88 ;
     END
   END axil_rdata[12]
   PIN axil_rdata[13]
@@ -310,7 +310,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.736 119.796 140.76 119.88 ;
+        RECT  142.656 119.796 142.68 119.88 ;
     END
   END axil_rdata[13]
   PIN axil_rdata[14]
@@ -318,7 +318,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.296 119.796 139.32 119.88 ;
+        RECT  140.832 119.796 140.856 119.88 ;
     END
   END axil_rdata[14]
   PIN axil_rdata[15]
@@ -326,7 +326,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.832 119.796 140.856 119.88 ;
+        RECT  142.944 119.796 142.968 119.88 ;
     END
   END axil_rdata[15]
   PIN axil_rdata[16]
@@ -334,7 +334,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.312 119.796 141.336 119.88 ;
+        RECT  137.664 119.796 137.688 119.88 ;
     END
   END axil_rdata[16]
   PIN axil_rdata[17]
@@ -342,7 +342,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.888 119.796 141.912 119.88 ;
+        RECT  137.568 119.796 137.592 119.88 ;
     END
   END axil_rdata[17]
   PIN axil_rdata[18]
@@ -350,7 +350,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144 119.796 144.024 119.88 ;
+        RECT  143.232 119.796 143.256 119.88 ;
     END
   END axil_rdata[18]
   PIN axil_rdata[19]
@@ -358,7 +358,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.04 119.796 143.064 119.88 ;
+        RECT  144.672 119.796 144.696 119.88 ;
     END
   END axil_rdata[19]
   PIN axil_rdata[1]
@@ -366,7 +366,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.064 119.796 140.088 119.88 ;
+        RECT  139.104 119.796 139.128 119.88 ;
     END
   END axil_rdata[1]
   PIN axil_rdata[20]
@@ -374,7 +374,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.688 119.796 146.712 119.88 ;
+        RECT  146.208 119.796 146.232 119.88 ;
     END
   END axil_rdata[20]
   PIN axil_rdata[21]
@@ -390,7 +390,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.92 119.796 145.944 119.88 ;
+        RECT  143.328 119.796 143.352 119.88 ;
     END
   END axil_rdata[22]
   PIN axil_rdata[23]
@@ -398,7 +398,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.784 119.796 146.808 119.88 ;
+        RECT  146.304 119.796 146.328 119.88 ;
     END
   END axil_rdata[23]
   PIN axil_rdata[24]
@@ -406,7 +406,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.728 119.796 145.752 119.88 ;
+        RECT  145.152 119.796 145.176 119.88 ;
     END
   END axil_rdata[24]
   PIN axil_rdata[25]
@@ -414,7 +414,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.864 119.796 144.888 119.88 ;
+        RECT  145.536 119.796 145.56 119.88 ;
     END
   END axil_rdata[25]
   PIN axil_rdata[26]
@@ -422,7 +422,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.056 119.796 145.08 119.88 ;
+        RECT  143.616 119.796 143.64 119.88 ;
     END
   END axil_rdata[26]
   PIN axil_rdata[27]
@@ -430,7 +430,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.384 119.796 144.408 119.88 ;
+        RECT  144.576 119.796 144.6 119.88 ;
     END
   END axil_rdata[27]
   PIN axil_rdata[28]
@@ -438,7 +438,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.824 119.796 145.848 119.88 ;
+        RECT  145.056 119.796 145.08 119.88 ;
     END
   END axil_rdata[28]
   PIN axil_rdata[29]
@@ -446,7 +446,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.112 119.796 146.136 119.88 ;
+        RECT  146.496 119.796 146.52 119.88 ;
     END
   END axil_rdata[29]
   PIN axil_rdata[2]
@@ -454,7 +454,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.024 119.796 129.048 119.88 ;
+        RECT  131.424 119.796 131.448 119.88 ;
     END
   END axil_rdata[2]
   PIN axil_rdata[30]
@@ -462,7 +462,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.232 119.796 143.256 119.88 ;
+        RECT  144.864 119.796 144.888 119.88 ;
     END
   END axil_rdata[30]
   PIN axil_rdata[31]
@@ -470,7 +470,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.152 119.796 145.176 119.88 ;
+        RECT  146.112 119.796 146.136 119.88 ;
     END
   END axil_rdata[31]
   PIN axil_rdata[3]
@@ -478,7 +478,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.6 119.796 129.624 119.88 ;
+        RECT  136.224 119.796 136.248 119.88 ;
     END
   END axil_rdata[3]
   PIN axil_rdata[4]
@@ -486,7 +486,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.312 119.796 129.336 119.88 ;
+        RECT  132.288 119.796 132.312 119.88 ;
     END
   END axil_rdata[4]
   PIN axil_rdata[5]
@@ -494,7 +494,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.28 119.796 137.304 119.88 ;
+        RECT  139.392 119.796 139.416 119.88 ;
     END
   END axil_rdata[5]
   PIN axil_rdata[6]
@@ -502,7 +502,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.872 119.796 139.896 119.88 ;
+        RECT  140.256 119.796 140.28 119.88 ;
     END
   END axil_rdata[6]
   PIN axil_rdata[7]
@@ -510,7 +510,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.528 119.796 138.552 119.88 ;
+        RECT  141.888 119.796 141.912 119.88 ;
     END
   END axil_rdata[7]
   PIN axil_rdata[8]
@@ -518,7 +518,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.184 119.796 137.208 119.88 ;
+        RECT  140.64 119.796 140.664 119.88 ;
     END
   END axil_rdata[8]
   PIN axil_rdata[9]
@@ -526,7 +526,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.256 119.796 140.28 119.88 ;
+        RECT  140.544 119.796 140.568 119.88 ;
     END
   END axil_rdata[9]
   PIN axil_rready
@@ -534,7 +534,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.76 119.796 125.784 119.88 ;
+        RECT  126.24 119.796 126.264 119.88 ;
     END
   END axil_rready
   PIN axil_rresp[0]
@@ -542,7 +542,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.128 119.796 232.152 119.88 ;
+        RECT  226.56 119.796 226.584 119.88 ;
     END
   END axil_rresp[0]
   PIN axil_rresp[1]
@@ -550,7 +550,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.432 119.796 126.456 119.88 ;
+        RECT  123.648 119.796 123.672 119.88 ;
     END
   END axil_rresp[1]
   PIN axil_rst_n
@@ -558,7 +558,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.224 119.796 124.248 119.88 ;
+        RECT  122.688 119.796 122.712 119.88 ;
     END
   END axil_rst_n
   PIN axil_rvalid
@@ -566,7 +566,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.488 119.796 139.512 119.88 ;
+        RECT  129.984 119.796 130.008 119.88 ;
     END
   END axil_rvalid
   PIN axil_wdata[0]
@@ -574,7 +574,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.792 119.796 129.816 119.88 ;
+        RECT  134.016 119.796 134.04 119.88 ;
     END
   END axil_wdata[0]
   PIN axil_wdata[10]
@@ -582,7 +582,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.92 119.796 133.944 119.88 ;
+        RECT  137.472 119.796 137.496 119.88 ;
     END
   END axil_wdata[10]
   PIN axil_wdata[11]
@@ -590,7 +590,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.576 119.796 132.6 119.88 ;
+        RECT  133.824 119.796 133.848 119.88 ;
     END
   END axil_wdata[11]
   PIN axil_wdata[12]
@@ -598,7 +598,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.824 119.796 133.848 119.88 ;
+        RECT  132.96 119.796 132.984 119.88 ;
     END
   END axil_wdata[12]
   PIN axil_wdata[13]
@@ -606,7 +606,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.688 119.796 134.712 119.88 ;
+        RECT  133.248 119.796 133.272 119.88 ;
     END
   END axil_wdata[13]
   PIN axil_wdata[14]
@@ -614,7 +614,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.592 119.796 134.616 119.88 ;
+        RECT  133.056 119.796 133.08 119.88 ;
     END
   END axil_wdata[14]
   PIN axil_wdata[15]
@@ -622,7 +622,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.016 119.796 134.04 119.88 ;
+        RECT  133.152 119.796 133.176 119.88 ;
     END
   END axil_wdata[15]
   PIN axil_wdata[16]
@@ -630,7 +630,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.808 119.796 143.832 119.88 ;
+        RECT  142.848 119.796 142.872 119.88 ;
     END
   END axil_wdata[16]
   PIN axil_wdata[17]
@@ -638,7 +638,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.96 119.796 144.984 119.88 ;
+        RECT  141.984 119.796 142.008 119.88 ;
     END
   END axil_wdata[17]
   PIN axil_wdata[18]
@@ -646,7 +646,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.096 119.796 144.12 119.88 ;
+        RECT  142.752 119.796 142.776 119.88 ;
     END
   END axil_wdata[18]
   PIN axil_wdata[19]
@@ -654,7 +654,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.08 119.796 142.104 119.88 ;
+        RECT  143.04 119.796 143.064 119.88 ;
     END
   END axil_wdata[19]
   PIN axil_wdata[1]
@@ -662,7 +662,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.272 119.796 130.296 119.88 ;
+        RECT  134.592 119.796 134.616 119.88 ;
     END
   END axil_wdata[1]
   PIN axil_wdata[20]
@@ -670,7 +670,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.248 119.796 145.272 119.88 ;
+        RECT  144.192 119.796 144.216 119.88 ;
     END
   END axil_wdata[20]
   PIN axil_wdata[21]
@@ -678,7 +678,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.632 119.796 145.656 119.88 ;
+        RECT  144.384 119.796 144.408 119.88 ;
     END
   END axil_wdata[21]
   PIN axil_wdata[22]
@@ -686,7 +686,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.536 119.796 145.56 119.88 ;
+        RECT  142.368 119.796 142.392 119.88 ;
     END
   END axil_wdata[22]
   PIN axil_wdata[23]
@@ -694,7 +694,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.344 119.796 145.368 119.88 ;
+        RECT  144.96 119.796 144.984 119.88 ;
     END
   END axil_wdata[23]
   PIN axil_wdata[24]
@@ -702,7 +702,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.752 119.796 142.776 119.88 ;
+        RECT  143.136 119.796 143.16 119.88 ;
     END
   END axil_wdata[24]
   PIN axil_wdata[25]
@@ -710,7 +710,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.328 119.796 143.352 119.88 ;
+        RECT  144.768 119.796 144.792 119.88 ;
     END
   END axil_wdata[25]
   PIN axil_wdata[26]
@@ -718,7 +718,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.984 119.796 142.008 119.88 ;
+        RECT  142.272 119.796 142.296 119.88 ;
     END
   END axil_wdata[26]
   PIN axil_wdata[27]
@@ -726,7 +726,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.848 119.796 142.872 119.88 ;
+        RECT  142.464 119.796 142.488 119.88 ;
     END
   END axil_wdata[27]
   PIN axil_wdata[28]
@@ -734,7 +734,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.192 119.796 144.216 119.88 ;
+        RECT  142.08 119.796 142.104 119.88 ;
     END
   END axil_wdata[28]
   PIN axil_wdata[29]
@@ -742,7 +742,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.44 119.796 145.464 119.88 ;
+        RECT  144.48 119.796 144.504 119.88 ;
     END
   END axil_wdata[29]
   PIN axil_wdata[2]
@@ -750,7 +750,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.984 119.796 130.008 119.88 ;
+        RECT  131.616 119.796 131.64 119.88 ;
     END
   END axil_wdata[2]
   PIN axil_wdata[30]
@@ -758,7 +758,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.368 119.796 142.392 119.88 ;
+        RECT  142.176 119.796 142.2 119.88 ;
     END
   END axil_wdata[30]
   PIN axil_wdata[31]
@@ -766,7 +766,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.56 119.796 142.584 119.88 ;
+        RECT  143.904 119.796 143.928 119.88 ;
     END
   END axil_wdata[31]
   PIN axil_wdata[3]
@@ -774,7 +774,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.888 119.796 129.912 119.88 ;
+        RECT  131.52 119.796 131.544 119.88 ;
     END
   END axil_wdata[3]
   PIN axil_wdata[4]
@@ -782,7 +782,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.368 119.796 130.392 119.88 ;
+        RECT  132.384 119.796 132.408 119.88 ;
     END
   END axil_wdata[4]
   PIN axil_wdata[5]
@@ -790,7 +790,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.08 119.796 130.104 119.88 ;
+        RECT  135.936 119.796 135.96 119.88 ;
     END
   END axil_wdata[5]
   PIN axil_wdata[6]
@@ -798,7 +798,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.176 119.796 130.2 119.88 ;
+        RECT  135.84 119.796 135.864 119.88 ;
     END
   END axil_wdata[6]
   PIN axil_wdata[7]
@@ -806,7 +806,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.328 119.796 131.352 119.88 ;
+        RECT  135.456 119.796 135.48 119.88 ;
     END
   END axil_wdata[7]
   PIN axil_wdata[8]
@@ -814,7 +814,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.496 119.796 134.52 119.88 ;
+        RECT  137.28 119.796 137.304 119.88 ;
     END
   END axil_wdata[8]
   PIN axil_wdata[9]
@@ -822,7 +822,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.4 119.796 134.424 119.88 ;
+        RECT  137.376 119.796 137.4 119.88 ;
     END
   END axil_wdata[9]
   PIN axil_wready
@@ -830,7 +830,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.704 119.796 124.728 119.88 ;
+        RECT  129.024 119.796 129.048 119.88 ;
     END
   END axil_wready
   PIN axil_wstrb[0]
@@ -838,7 +838,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.696 119.796 129.72 119.88 ;
+        RECT  132.48 119.796 132.504 119.88 ;
     END
   END axil_wstrb[0]
   PIN axil_wstrb[1]
@@ -846,7 +846,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.464 119.796 130.488 119.88 ;
+        RECT  134.4 119.796 134.424 119.88 ;
     END
   END axil_wstrb[1]
   PIN axil_wstrb[2]
@@ -854,7 +854,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.64 119.796 140.664 119.88 ;
+        RECT  136.32 119.796 136.344 119.88 ;
     END
   END axil_wstrb[2]
   PIN axil_wstrb[3]
@@ -862,7 +862,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.352 119.796 140.376 119.88 ;
+        RECT  136.992 119.796 137.016 119.88 ;
     END
   END axil_wstrb[3]
   PIN axil_wvalid
@@ -870,7 +870,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.8 119.796 124.824 119.88 ;
+        RECT  126.912 119.796 126.936 119.88 ;
     END
   END axil_wvalid
   PIN clk
@@ -886,7 +886,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 4.992 239.76 5.016 ;
+        RECT  239.676 16.32 239.76 16.344 ;
     END
   END out_tdata[0]
   PIN out_tdata[10]
@@ -894,7 +894,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 3.264 239.76 3.288 ;
+        RECT  239.676 12.672 239.76 12.696 ;
     END
   END out_tdata[10]
   PIN out_tdata[11]
@@ -902,7 +902,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 5.856 239.76 5.88 ;
+        RECT  239.676 11.328 239.76 11.352 ;
     END
   END out_tdata[11]
   PIN out_tdata[12]
@@ -910,7 +910,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 2.304 239.76 2.328 ;
+        RECT  239.676 10.464 239.76 10.488 ;
     END
   END out_tdata[12]
   PIN out_tdata[13]
@@ -918,7 +918,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 3.072 239.76 3.096 ;
+        RECT  239.676 9.984 239.76 10.008 ;
     END
   END out_tdata[13]
   PIN out_tdata[14]
@@ -926,7 +926,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 3.168 239.76 3.192 ;
+        RECT  239.676 7.008 239.76 7.032 ;
     END
   END out_tdata[14]
   PIN out_tdata[15]
@@ -934,7 +934,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 2.688 239.76 2.712 ;
+        RECT  239.676 7.392 239.76 7.416 ;
     END
   END out_tdata[15]
   PIN out_tdata[16]
@@ -942,7 +942,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 3.744 239.76 3.768 ;
+        RECT  239.676 6.336 239.76 6.36 ;
     END
   END out_tdata[16]
   PIN out_tdata[17]
@@ -950,7 +950,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 2.592 239.76 2.616 ;
+        RECT  239.676 7.872 239.76 7.896 ;
     END
   END out_tdata[17]
   PIN out_tdata[18]
@@ -958,7 +958,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 2.784 239.76 2.808 ;
+        RECT  239.676 6.528 239.76 6.552 ;
     END
   END out_tdata[18]
   PIN out_tdata[19]
@@ -966,7 +966,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 5.568 239.76 5.592 ;
+        RECT  239.676 13.344 239.76 13.368 ;
     END
   END out_tdata[19]
   PIN out_tdata[1]
@@ -974,7 +974,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 7.872 239.76 7.896 ;
+        RECT  239.676 24 239.76 24.024 ;
     END
   END out_tdata[1]
   PIN out_tdata[2]
@@ -982,7 +982,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 8.064 239.76 8.088 ;
+        RECT  239.676 20.544 239.76 20.568 ;
     END
   END out_tdata[2]
   PIN out_tdata[3]
@@ -990,7 +990,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 7.68 239.76 7.704 ;
+        RECT  239.676 23.04 239.76 23.064 ;
     END
   END out_tdata[3]
   PIN out_tdata[4]
@@ -998,7 +998,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 7.2 239.76 7.224 ;
+        RECT  239.676 24.96 239.76 24.984 ;
     END
   END out_tdata[4]
   PIN out_tdata[5]
@@ -1006,7 +1006,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 5.472 239.76 5.496 ;
+        RECT  239.676 21.792 239.76 21.816 ;
     END
   END out_tdata[5]
   PIN out_tdata[6]
@@ -1014,7 +1014,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 2.88 239.76 2.904 ;
+        RECT  239.676 24.864 239.76 24.888 ;
     END
   END out_tdata[6]
   PIN out_tdata[7]
@@ -1022,7 +1022,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 2.496 239.76 2.52 ;
+        RECT  239.676 22.272 239.76 22.296 ;
     END
   END out_tdata[7]
   PIN out_tdata[8]
@@ -1030,7 +1030,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 2.976 239.76 3 ;
+        RECT  239.676 22.08 239.76 22.104 ;
     END
   END out_tdata[8]
   PIN out_tdata[9]
@@ -1038,7 +1038,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 2.4 239.76 2.424 ;
+        RECT  239.676 15.168 239.76 15.192 ;
     END
   END out_tdata[9]
   PIN out_tlast
@@ -1046,7 +1046,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 4.416 239.76 4.44 ;
+        RECT  239.676 13.248 239.76 13.272 ;
     END
   END out_tlast
   PIN out_tuser
@@ -1054,7 +1054,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 5.184 239.76 5.208 ;
+        RECT  239.676 14.304 239.76 14.328 ;
     END
   END out_tuser
   PIN out_tvalid
@@ -1062,7 +1062,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  239.676 6.144 239.76 6.168 ;
+        RECT  239.676 15.648 239.76 15.672 ;
     END
   END out_tvalid
   PIN pix_tdata[0]
@@ -1070,7 +1070,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 84.864 0.084 84.888 ;
+        RECT  0 76.992 0.084 77.016 ;
     END
   END pix_tdata[0]
   PIN pix_tdata[10]
@@ -1078,7 +1078,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.888 0.084 81.912 ;
+        RECT  0 80.16 0.084 80.184 ;
     END
   END pix_tdata[10]
   PIN pix_tdata[11]
@@ -1086,7 +1086,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.696 0.084 81.72 ;
+        RECT  0 80.256 0.084 80.28 ;
     END
   END pix_tdata[11]
   PIN pix_tdata[12]
@@ -1094,7 +1094,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.312 0.084 81.336 ;
+        RECT  0 78.816 0.084 78.84 ;
     END
   END pix_tdata[12]
   PIN pix_tdata[13]
@@ -1102,7 +1102,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 79.296 0.084 79.32 ;
+        RECT  0 78.528 0.084 78.552 ;
     END
   END pix_tdata[13]
   PIN pix_tdata[14]
@@ -1110,7 +1110,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 79.584 0.084 79.608 ;
+        RECT  0 74.112 0.084 74.136 ;
     END
   END pix_tdata[14]
   PIN pix_tdata[15]
@@ -1118,7 +1118,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.352 0.084 80.376 ;
+        RECT  0 77.568 0.084 77.592 ;
     END
   END pix_tdata[15]
   PIN pix_tdata[16]
@@ -1126,7 +1126,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 77.088 0.084 77.112 ;
+        RECT  0 76.608 0.084 76.632 ;
     END
   END pix_tdata[16]
   PIN pix_tdata[17]
@@ -1134,7 +1134,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 79.392 0.084 79.416 ;
+        RECT  0 77.472 0.084 77.496 ;
     END
   END pix_tdata[17]
   PIN pix_tdata[18]
@@ -1142,7 +1142,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.408 0.084 81.432 ;
+        RECT  0 77.76 0.084 77.784 ;
     END
   END pix_tdata[18]
   PIN pix_tdata[19]
@@ -1150,7 +1150,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 78.912 0.084 78.936 ;
+        RECT  0 78.048 0.084 78.072 ;
     END
   END pix_tdata[19]
   PIN pix_tdata[1]
@@ -1158,7 +1158,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 84.96 0.084 84.984 ;
+        RECT  0 79.776 0.084 79.8 ;
     END
   END pix_tdata[1]
   PIN pix_tdata[2]
@@ -1174,7 +1174,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.544 0.084 80.568 ;
+        RECT  0 81.12 0.084 81.144 ;
     END
   END pix_tdata[3]
   PIN pix_tdata[4]
@@ -1182,7 +1182,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.64 0.084 80.664 ;
+        RECT  0 81.504 0.084 81.528 ;
     END
   END pix_tdata[4]
   PIN pix_tdata[5]
@@ -1190,7 +1190,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.792 0.084 81.816 ;
+        RECT  0 78.336 0.084 78.36 ;
     END
   END pix_tdata[5]
   PIN pix_tdata[6]
@@ -1198,7 +1198,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 82.56 0.084 82.584 ;
+        RECT  0 82.176 0.084 82.2 ;
     END
   END pix_tdata[6]
   PIN pix_tdata[7]
@@ -1206,7 +1206,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 82.176 0.084 82.2 ;
+        RECT  0 76.512 0.084 76.536 ;
     END
   END pix_tdata[7]
   PIN pix_tdata[8]
@@ -1214,7 +1214,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 78.816 0.084 78.84 ;
+        RECT  0 75.456 0.084 75.48 ;
     END
   END pix_tdata[8]
   PIN pix_tdata[9]
@@ -1222,7 +1222,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.448 0.084 80.472 ;
+        RECT  0 79.872 0.084 79.896 ;
     END
   END pix_tdata[9]
   PIN pix_tlast
@@ -1230,7 +1230,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.064 0.084 68.088 ;
+        RECT  0 67.68 0.084 67.704 ;
     END
   END pix_tlast
   PIN pix_tuser
@@ -1238,7 +1238,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.392 0.084 67.416 ;
+        RECT  0 63.744 0.084 63.768 ;
     END
   END pix_tuser
   PIN pix_tvalid
@@ -1246,7 +1246,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.584 0.084 67.608 ;
+        RECT  0 64.32 0.084 64.344 ;
     END
   END pix_tvalid
   PIN ref_tdata[0]
@@ -1254,7 +1254,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.256 0.084 68.28 ;
+        RECT  0 77.856 0.084 77.88 ;
     END
   END ref_tdata[0]
   PIN ref_tdata[10]
@@ -1262,7 +1262,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.928 0.084 68.952 ;
+        RECT  0 81.312 0.084 81.336 ;
     END
   END ref_tdata[10]
   PIN ref_tdata[11]
@@ -1270,7 +1270,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 73.824 0.084 73.848 ;
+        RECT  0 81.024 0.084 81.048 ;
     END
   END ref_tdata[11]
   PIN ref_tdata[12]
@@ -1278,7 +1278,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.464 0.084 70.488 ;
+        RECT  0 79.008 0.084 79.032 ;
     END
   END ref_tdata[12]
   PIN ref_tdata[13]
@@ -1286,7 +1286,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 76.32 0.084 76.344 ;
+        RECT  0 77.952 0.084 77.976 ;
     END
   END ref_tdata[13]
   PIN ref_tdata[14]
@@ -1294,7 +1294,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 68.736 0.084 68.76 ;
+        RECT  0 77.184 0.084 77.208 ;
     END
   END ref_tdata[14]
   PIN ref_tdata[15]
@@ -1302,7 +1302,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 76.8 0.084 76.824 ;
+        RECT  0 79.392 0.084 79.416 ;
     END
   END ref_tdata[15]
   PIN ref_tdata[16]
@@ -1310,7 +1310,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 74.976 0.084 75 ;
+        RECT  0 78.144 0.084 78.168 ;
     END
   END ref_tdata[16]
   PIN ref_tdata[17]
@@ -1318,7 +1318,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.288 0.084 72.312 ;
+        RECT  0 76.032 0.084 76.056 ;
     END
   END ref_tdata[17]
   PIN ref_tdata[18]
@@ -1326,7 +1326,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.232 0.084 71.256 ;
+        RECT  0 81.792 0.084 81.816 ;
     END
   END ref_tdata[18]
   PIN ref_tdata[19]
@@ -1334,7 +1334,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.48 0.084 72.504 ;
+        RECT  0 78.912 0.084 78.936 ;
     END
   END ref_tdata[19]
   PIN ref_tdata[1]
@@ -1342,7 +1342,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 69.408 0.084 69.432 ;
+        RECT  0 76.32 0.084 76.344 ;
     END
   END ref_tdata[1]
   PIN ref_tdata[2]
@@ -1350,7 +1350,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 72.384 0.084 72.408 ;
+        RECT  0 74.976 0.084 75 ;
     END
   END ref_tdata[2]
   PIN ref_tdata[3]
@@ -1358,7 +1358,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 71.136 0.084 71.16 ;
+        RECT  0 72.672 0.084 72.696 ;
     END
   END ref_tdata[3]
   PIN ref_tdata[4]
@@ -1366,7 +1366,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.56 0.084 70.584 ;
+        RECT  0 75.552 0.084 75.576 ;
     END
   END ref_tdata[4]
   PIN ref_tdata[5]
@@ -1374,7 +1374,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 75.84 0.084 75.864 ;
+        RECT  0 72.864 0.084 72.888 ;
     END
   END ref_tdata[5]
   PIN ref_tdata[6]
@@ -1382,7 +1382,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 76.896 0.084 76.92 ;
+        RECT  0 72.96 0.084 72.984 ;
     END
   END ref_tdata[6]
   PIN ref_tdata[7]
@@ -1390,7 +1390,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 73.536 0.084 73.56 ;
+        RECT  0 74.784 0.084 74.808 ;
     END
   END ref_tdata[7]
   PIN ref_tdata[8]
@@ -1398,7 +1398,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 73.632 0.084 73.656 ;
+        RECT  0 76.128 0.084 76.152 ;
     END
   END ref_tdata[8]
   PIN ref_tdata[9]
@@ -1406,7 +1406,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 77.28 0.084 77.304 ;
+        RECT  0 76.224 0.084 76.248 ;
     END
   END ref_tdata[9]
   PIN ref_tlast
@@ -1414,7 +1414,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 66.72 0.084 66.744 ;
+        RECT  0 67.488 0.084 67.512 ;
     END
   END ref_tlast
   PIN ref_tuser
@@ -1422,7 +1422,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.488 0.084 67.512 ;
+        RECT  0 63.648 0.084 63.672 ;
     END
   END ref_tuser
   PIN ref_tvalid
@@ -1430,7 +1430,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 67.296 0.084 67.32 ;
+        RECT  0 64.224 0.084 64.248 ;
     END
   END ref_tvalid
   PIN rst_n
@@ -1438,7 +1438,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.096 119.796 84.12 119.88 ;
+        RECT  98.208 119.796 98.232 119.88 ;
     END
   END rst_n
   PIN scan_en
@@ -1518,7 +1518,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.728 119.796 85.752 119.88 ;
+        RECT  112.224 119.796 112.248 119.88 ;
     END
   END scan_mode
   PIN scan_out[0]
@@ -1526,7 +1526,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.608 119.796 232.632 119.88 ;
+        RECT  226.656 119.796 226.68 119.88 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1534,7 +1534,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.416 119.796 232.44 119.88 ;
+        RECT  226.848 119.796 226.872 119.88 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1542,7 +1542,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.8 119.796 232.824 119.88 ;
+        RECT  227.136 119.796 227.16 119.88 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1550,7 +1550,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.224 119.796 232.248 119.88 ;
+        RECT  226.944 119.796 226.968 119.88 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1558,7 +1558,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.512 119.796 232.536 119.88 ;
+        RECT  227.04 119.796 227.064 119.88 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1566,7 +1566,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.704 119.796 232.728 119.88 ;
+        RECT  226.752 119.796 226.776 119.88 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1574,7 +1574,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.896 119.796 232.92 119.88 ;
+        RECT  227.232 119.796 227.256 119.88 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1582,7 +1582,7 @@ MACRO tnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  232.32 119.796 232.344 119.88 ;
+        RECT  227.328 119.796 227.352 119.88 ;
     END
   END scan_out[7]
   PIN VSS
