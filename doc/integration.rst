@@ -12,7 +12,7 @@ Vryburg-TNR integration notes
 The block is delivered as one flat hard macro, ``tnr``, of 239.76 x 119.88 um.
 Signals use M1 to M7 inside the macro. M8 and M9 belong to the SoC grid,
 whose M8 straps land on the macro's M7 supply straps (``VDD`` and ``VSS``).
-Every figure below comes from the build of release 1.1 (run ``release_1_1``).
+Every figure below comes from the build of release 1.2 (run ``release_1_2``).
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 database, each timing view in an OpenROAD session that loads only its own
@@ -77,8 +77,11 @@ the SRAM row and has no pins.
    * - north
      - ``clk`` (at the centre), ``axil_clk``, ``rst_n``, ``axil_rst_n``, ``axil_*``, ``scan_*``
 
-Every port other than ``clk`` and ``axil_clk`` meets a ``BUFx2_ASAP7_75t_L``
-of its own just inside the pin. The clock pins drive the roots of the trees.
+The places along each edge are set by the flow's pin placer from the
+netlist, so they can move from one release to the next (180 of the 199 pins
+moved, by up to 26.5 um, from release 1.1 to 1.2). The LEF of the release
+gives them. Every port other than ``clk`` and ``axil_clk`` meets a
+``BUFx2_ASAP7_75t_L`` of its own just inside the pin. The clock pins drive the roots of the trees.
 
 2.2 Supply straps
 -----------------
@@ -149,11 +152,11 @@ hand-off SDC, section 4.1, lie next to these means).
      - SS
      - FF
    * - ``clk``
-     - 396.1
-     - 234.5
+     - 386.8
+     - 229.2
    * - ``axil_clk``
-     - 427.0
-     - 248.9
+     - 401.4
+     - 234.0
 
 The means are midway between the early and the late arrival with the
 constraints' 5% derates, from the clock pin with the assumed
@@ -172,18 +175,18 @@ gives for the macro alone with both pins at the same time.
      - Setup FF
      - Hold FF
    * - ``clk`` to ``axil_clk``
-     - 170.0
-     - 40.3
-     - 297.8
-     - 13.7
+     - 169.8
+     - 33.8
+     - 297.4
+     - 15.0
    * - ``axil_clk`` to ``clk``
-     - 211.0
-     - 65.2
-     - 323.6
-     - 23.4
+     - 254.6
+     - 64.7
+     - 361.0
+     - 22.2
 
 The FF hold slacks bound the skew between the pins. ``axil_clk`` may
-reach its pin at most 13.7 ps after ``clk``, and ``clk`` at most 23.4 ps
+reach its pin at most 15.0 ps after ``clk``, and ``clk`` at most 22.2 ps
 after ``axil_clk``, before the SoC's own uncertainty.
 
 4. Port budgets
@@ -231,7 +234,7 @@ through ``-reference_pin``: ``u_blend.dividend_chroma[7]_reg/CLK`` for
 modes. The hand-off stops if either lies more than 4 ps from the registers'
 mean arrival at SS or FF. The table below gives the reference registers'
 arrivals from the clock pins, with the 5% derates, in functional mode. In
-shift mode the registers' means lie up to 2.3 ps from them.
+shift mode the registers' means lie up to 3.95 ps from them.
 
 .. list-table:: Arrival at the reference registers, functional mode (ps)
    :header-rows: 1
@@ -244,28 +247,28 @@ shift mode the registers' means lie up to 2.3 ps from them.
      - Late
    * - ``clk``
      - SS
-     - 396.1
-     - 368.8
-     - 395.3
-     - 421.9
+     - 386.8
+     - 361.2
+     - 386.9
+     - 412.7
    * - ``clk``
      - FF
-     - 234.5
-     - 218.9
-     - 234.0
-     - 249.2
+     - 229.2
+     - 216.9
+     - 231.9
+     - 246.8
    * - ``axil_clk``
      - SS
-     - 427.0
-     - 399.7
-     - 426.2
-     - 452.7
+     - 401.4
+     - 375.4
+     - 400.5
+     - 425.6
    * - ``axil_clk``
      - FF
-     - 248.9
-     - 234.9
-     - 249.9
-     - 264.9
+     - 234.0
+     - 221.0
+     - 235.3
+     - 249.5
 
 The SDC needs no other file, and reads in OpenSTA with the netlist and
 either SPEF.
@@ -290,28 +293,28 @@ budgets as SDC external delays against the clock at the pin.
      - FF
    * - ``pix_*``
      - input, max / min
-     - 776.9 / 368.8
-     - 604.2 / 218.9
+     - 767.7 / 361.2
+     - 601.8 / 216.9
    * - ``ref_*``
      - input, max / min
-     - 866.9 / 368.8
-     - 694.2 / 218.9
+     - 857.7 / 361.2
+     - 691.8 / 216.9
    * - ``axil_*`` inputs
      - input, max / min
-     - 1,342.7 / 399.7
-     - 1,154.9 / 234.9
+     - 1,315.6 / 375.4
+     - 1,139.5 / 221.0
    * - ``scan_in*``
      - input, max / min
-     - 821.9 / 368.8
-     - 649.2 / 218.9
+     - 812.7 / 361.2
+     - 646.8 / 216.9
    * - ``out_*``, ``scan_out*``
      - output, max / min
-     - -21.9 / -368.8
-     - 150.8 / -218.9
+     - -12.7 / -361.2
+     - 153.2 / -216.9
    * - ``axil_*`` outputs
      - output, max / min
-     - 437.3 / -399.7
-     - 625.1 / -234.9
+     - 464.4 / -375.4
+     - 640.5 / -221.0
 
 4.3 Liberty views against the block
 -----------------------------------
@@ -330,7 +333,7 @@ block.
 A wrapper that drives every port with these budgets was timed in OpenSTA on
 each Liberty view, and the block's own netlist with its SPEF and the
 hand-off SDC was timed alike. The table below gives the worst port slack of
-each port group on the release 1.1 views. The own check ``readback_liberty``
+each port group on the release 1.2 views. The own check ``readback_liberty``
 fails if any pair is more than 5 ps apart, or if any single port gets more
 than 0.5 ps more slack on the view than in the block.
 
@@ -345,90 +348,90 @@ than 0.5 ps more slack on the view than in the block.
      - Hold, view
    * - SS
      - ``pix``
-     - 213.8
-     - 213.6
-     - 87.3
-     - 87.1
+     - 217.5
+     - 217.3
+     - 98.8
+     - 98.7
    * - SS
      - ``ref``
-     - 131.4
-     - 131.2
-     - 93.5
-     - 93.3
+     - 130.3
+     - 130.1
+     - 99.5
+     - 99.3
    * - SS
      - ``axil_in``
-     - 472.4
-     - 472.1
-     - 77.0
-     - 76.8
+     - 464.9
+     - 464.7
+     - 79.2
+     - 79.0
    * - SS
      - ``scan_in``
      - 198.7
      - 198.5
-     - 57.4
-     - 57.2
+     - 64.1
+     - 63.9
    * - SS
      - ``out``
-     - 302.1
-     - 301.9
-     - 108.8
-     - 108.7
+     - 316.9
+     - 316.8
+     - 98.8
+     - 98.6
    * - SS
      - ``axil_out``
-     - 611.9
-     - 611.8
-     - 94.3
-     - 94.2
+     - 593.2
+     - 593.0
+     - 94.1
+     - 93.9
    * - SS
      - ``scan_out``
-     - 208.8
-     - 208.6
-     - 165.0
-     - 164.8
+     - 169.8
+     - 169.6
+     - 104.4
+     - 104.2
    * - FF
      - ``pix``
-     - 352.9
-     - 352.7
-     - 36.3
-     - 36.1
+     - 356.2
+     - 356.0
+     - 39.6
+     - 39.4
    * - FF
      - ``ref``
-     - 267.0
-     - 266.8
-     - 38.2
-     - 38.0
+     - 267.1
+     - 266.9
+     - 40.5
+     - 40.3
    * - FF
      - ``axil_in``
-     - 656.6
-     - 656.4
-     - 35.7
-     - 35.5
+     - 653.4
+     - 653.2
+     - 37.5
+     - 37.3
    * - FF
      - ``scan_in``
-     - 301.2
-     - 301.0
-     - 24.4
-     - 24.2
+     - 298.8
+     - 298.6
+     - 36.4
+     - 36.2
    * - FF
      - ``out``
-     - 376.7
-     - 376.5
-     - 56.4
-     - 56.2
+     - 389.0
+     - 388.8
+     - 48.0
+     - 47.8
    * - FF
      - ``axil_out``
-     - 730.9
-     - 730.7
-     - 45.6
-     - 45.4
+     - 727.9
+     - 727.7
+     - 45.2
+     - 45.0
    * - FF
      - ``scan_out``
-     - 312.1
-     - 311.9
-     - 85.4
-     - 85.2
+     - 289.2
+     - 289.0
+     - 52.0
+     - 51.8
 
-Every one of the 740 single-port slacks on the views lies 0.12 to 0.27 ps
+Every one of the 740 single-port slacks on the views lies 0.11 to 0.28 ps
 under the block's, so the SoC needs no margin of its own at the macro's
 ports beyond its usual uncertainty. The macro instance must not be derated
 again, since the views' tables already carry the block's 5% derates. The
@@ -482,7 +485,7 @@ table loads within 8,192 ``clk`` cycles (7.3 us).
 8.1 Chains
 ----------
 
-The flow replaces 15,501 flops by scan flops and stitches them by location
+The flow replaces 15,511 flops by scan flops and stitches them by location
 into eight chains, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``. The
 table below gives each chain (``flow/scan_stitch.tcl``, report
 ``chains.txt``).
@@ -495,27 +498,22 @@ table below gives each chain (``flow/scan_stitch.tcl``, report
      - Output
      - Flops
      - Clocks
-   * - 0 to 4
-     - ``scan_in[0]`` to ``scan_in[4]``
-     - ``scan_out[0]`` to ``scan_out[4]``
-     - 1,938 each
-     - ``clk``
-   * - 5, 6
-     - ``scan_in[5]``, ``scan_in[6]``
-     - ``scan_out[5]``, ``scan_out[6]``
-     - 1,937 each
+   * - 0 to 6
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
+     - 1,939 each
      - ``clk``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,937
+     - 1,938
      - ``clk``, then ``axil_clk``
 
 Chain 7 ends with the 121 ``axil_clk`` scan flops, after the lockup latch
 ``scan_lockup_7`` (``DLLx1_ASAP7_75t_R``), which holds the last ``clk`` flop's
 data for half a cycle so that the first ``axil_clk`` flop takes it safely
 whatever the skew between the trees. The chains are balanced to within one
-flop, so 1,938 shift cycles load or unload every chain.
+flop, so 1,939 shift cycles load or unload every chain.
 
 8.2 Shift protocol
 ------------------
@@ -542,7 +540,7 @@ built-in self-test.
 9. Power
 ========
 
-On the bench's sustained workload the macro drew 59.9 mW at 889 ps at the
+On the bench's sustained workload the macro drew 59.7 mW at 889 ps at the
 typical corner, from the final netlist with its parasitics. This figure is
 an estimate, since the SRAMs' power comes from the limits' fixed figure per
 SRAM and not from a characterized view.
@@ -583,12 +581,13 @@ leave short of the stage's margins is repaired with buffers in these steps:
 6. extract, time, and stream a new GDS (``make final``), then run sign-off,
    whose ``frozen`` check compares the result with the routed database.
 
-Release 1.1 was made this way, with 93 flavour swaps and 48 buffers, and
+Release 1.2 was made this way, with 72 flavour swaps and 20 buffers (7
+from the resizer, 12 at SRAM inputs and 1 from the extracted check), and
 its router converged in five passes to no marker. A router run that kept
 the standing wires and routed only the changed nets stalled in its third
 pass with about 700 spacing markers on M1 and M2 in standing wires (run
-``release_1_1``), so the release routes every signal net again from its
+``release_1_1``), so the flow routes every signal net again from its
 guides. The router reads the same markers on the routed database with no
 change, nearly all between a supply rail and a clock net that carries the
-tree's non-default rule. Placement, logic, pins and clock trees stay as they were, and the
-wires move.
+tree's non-default rule. Placement, logic, pins and clock trees stay as
+they were, and the wires move.

@@ -48,6 +48,19 @@ record gives the figures and the sign-off verdicts.
      - Own check ``clock_tree`` (35.3 ps against 30 ps). Detailed routing
        not shown to repeat.
 
+   * - 1.2
+     - ``de28dfc``
+     - ``release_1_2``
+     - RTL repairs: a cancel takes priority over a line start in the line
+       timers, a DROP keeps the flush running with BUSY 1, and the Cr of an
+       odd pixel takes the co-sited luma gain. New layout from an empty
+       build folder (180 of 199 pins moved along their edges), hold ECO
+       with a check of the repair on the extracted parasitics: 72 swaps, 20
+       buffers, hold at FF +12.2 ps and +22.4 ps at the SRAM inputs. SIGNOFF
+       PASS with ``frozen`` in ``make signoff``; RELEASE_ROW_TEXT
+     - Own check ``clock_tree`` (35.4 ps against 30 ps). Detailed routing
+       not shown to repeat.
+
 2. Reproducing a release
 ------------------------
 

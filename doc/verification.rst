@@ -107,7 +107,9 @@ push (``make test`` and ``make sim CASE=all``, passed at commit ``b21ef00``,
 release 1.1). The sign-off run passed every group it ran (``SIGNOFF
 PARTIAL``, since the other groups were left out). The release runs of the
 whole sign-off give the same bench, coverage and mutant figures (runs
-``release_1_0`` and ``release_1_1``). The workload run
+``release_1_0``, ``release_1_1`` and ``release_1_2``). In run
+``release_1_2`` the bench has its eleven runs, and all eleven pass in both
+builds, with the same three survivors. The workload run
 gives 1.0000 pixels a cycle and a port latency of 56 cycles in every checked
 row. The table below gives the sign-off figures.
 

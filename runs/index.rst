@@ -144,3 +144,13 @@ macros, fill and taps.
      - 0
      - 0 router markers after the ECO's route; drc 3 of 3, lvs 7 of 7
      - 12,639
+   * - ``release_1_2``: release 1.2, RTL repairs, new layout from an empty build folder, hold ECO with an extracted check, full sign-off
+     - ``b6cbfb5`` (see record)
+     - GDS, hand-off views, a whole sign-off run (SIGNOFF PASS with ``frozen``; own check ``clock_tree`` fails)
+     - 84,036
+     - 16.9
+     - 0.0
+     - 12.2
+     - 0
+     - 0 router markers after the ECO's route; drc 3 of 3, lvs 7 of 7
+     - 12,597
