@@ -57,7 +57,8 @@ record gives the figures and the sign-off verdicts.
        build folder (180 of 199 pins moved along their edges), hold ECO
        with a check of the repair on the extracted parasitics: 72 swaps, 20
        buffers, hold at FF +12.2 ps and +22.4 ps at the SRAM inputs. SIGNOFF
-       PASS with ``frozen`` in ``make signoff``; RELEASE_ROW_TEXT
+       PASS with ``frozen`` in ``make signoff`` and in the release
+       run on the same build.
      - Own check ``clock_tree`` (35.4 ps against 30 ps). Detailed routing
        not shown to repeat.
 

@@ -146,7 +146,7 @@ macros, fill and taps.
      - 12,639
    * - ``release_1_2``: release 1.2, RTL repairs, new layout from an empty build folder, hold ECO with an extracted check, full sign-off
      - ``b6cbfb5`` (see record)
-     - GDS, hand-off views, a whole sign-off run (SIGNOFF PASS with ``frozen``; own check ``clock_tree`` fails)
+     - GDS, hand-off views, a whole sign-off run and ``--release`` (SIGNOFF PASS in both, with ``frozen``; own check ``clock_tree`` fails)
      - 84,036
      - 16.9
      - 0.0

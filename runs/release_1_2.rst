@@ -186,7 +186,22 @@ rules that stock blocks break too are not judged; ``rtl`` compared only with
 20,000 random cycles; the same three mutants survive the bench as sign-off
 builds it; nets with a non-default rule were held to the LEF's spacing.
 
-RELEASE_RECORD_TEXT
+Commit ``de28dfc`` then added the record that this run wrote
+(``runs/signoff.csv``, 15 figures) and the pending list.
+``signoff run signoff/tnr.toml --release -j 7`` ran in a clean clone of
+``de28dfc`` beside the project's lock, on the same build folder (about 25
+minutes, beside a CI run). It found nothing open, and every check gave the
+same verdict as the run of ``make signoff``, with ``record`` compared:
+
+.. code-block:: text
+
+   PASS  lock (2 of 2), rebuilt (5 of 5), size, structure, design, bench (15 of 15),
+         placement, frozen (7 of 7), coverage, crossings, grid, equiv, macros,
+         parasitics, electrical, slack (36 of 36), corners, lvs, exceptions, clocks,
+         constrained, sdc, routing, power, gatesim, mutants, drc, ir, rtl, goals,
+         record (17 of 17)
+   N/A   antenna, levels, faults
+   SIGNOFF PASS tnr: 31 passed; not applicable: antenna, levels, faults
 
 Own checks
 ----------

@@ -42,7 +42,10 @@ layout is kept outside the flow.
 and gave SIGNOFF PASS at level `tnr`. 30 checks passed, `lock`, `rebuilt`
 and `frozen` among them. Antenna, levels and faults were not applicable, and
 `record` was written rather than compared. Commit `de28dfc` adds that run's
-record and the pending list. RELEASE_RUN_TEXT
+record and the pending list. `signoff run signoff/tnr.toml --release` then
+ran in a clean clone of `de28dfc` beside the project's lock, on the same
+build. It found nothing open and gave SIGNOFF PASS with 31 checks passed,
+`record` (17 of 17) among them.
 
 Sign-off figures are from `signoff run signoff/tnr.toml` (the machine's
 `signoff`, version 1.6d): SS, TT and FF, both modes, parasitics extracted
@@ -85,14 +88,15 @@ wrote every hand-off view a second time byte for byte.
 | netlist against RTL | proof | `rtl` proves the final netlist against the RTL (229 of 47,493 compare points on 20,000 random cycles); `equiv` proves it against the synthesized netlist | sign-off |
 | bench, coverage, mutants | pass; 90% of lines and branches; 85% of 30 and 70% of 20 control mutants | 11 runs pass; lines 99.0%, branches 97.9%; mutants 90% and 100% (three survivors, each caught or shown equivalent by the bench's white-box checks, which sign-off does not build); gate-level bench on both netlists passes | sign-off; `make sim` |
 | hand-off views | read back as integration reads them | netlist links at SS and FF, LEF pins and supply, GDS top cell and outline pass; every port slack on the Liberty views lies 0.11 to 0.28 ps under the block's (limit 0.5 ps over, none over) | own checks `readback_*` |
-| CI from a clean clone, empty HOME | well inside 180 minutes | CI_TEXT | `bash .ci/run` |
+| CI from a clean clone, empty HOME | well inside 180 minutes | passed 5 of 5 steps in 565 s at commit `2f53f16` (model self-test, `make test` with coverage and mutants, the white-box bench, flow through global placement with the floorplan check, early sign-off), while the release sign-off ran beside it | `bash .ci/run` |
 
 Every figure in the table is from run `release_1_2` unless it says
 otherwise.
 
 ## Status
 
-Signed off by `signoff` at level `tnr` (SIGNOFF PASS in `make signoff`):
+Signed off by `signoff` at level `tnr` (SIGNOFF PASS in `make signoff` and
+in the release run):
 function (bench, coverage, mutants, gate-level bench), logic (size,
 equivalence, RTL match, structure, crossings, and `frozen` against the
 routed database before the ECO), layout (placement, macros, grid, routing,
