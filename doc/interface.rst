@@ -249,8 +249,8 @@ inputs.
      - stripe cancelled, the beat starts a new frame
 
 An out-of-step beat sets STEP alone, also where it would fit GAP or LENGTH.
-From a dropped beat on, the block ignores every beat of the flush, in step or
-not, and sets no bit for it, and WAIT reads 1.
+From a dropped beat on, the block ignores every beat of the flush without
+``tuser`` on both inputs, in step or not, sets no bit for it, and WAIT reads 1.
 
 The edge of a beat is the ``clk`` rising edge at which its ``tvalid`` is
 sampled high. A cancelled stripe sends no output beat later than 3 cycles
@@ -379,7 +379,7 @@ given in the last column.
      - first ``axil_clk`` edge at or after ``k``
    * - end of a flush
      - BUSY 0
-     - one cycle after the stripe's last output beat, 1017 cycles after its last input beat
+     - one cycle after the stripe's last output beat, 1017 cycles after its last input beat at ``SEARCH_RANGE`` 4
      - first ``axil_clk`` edge at or after the last output beat
 
 6. Requests that meet
