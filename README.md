@@ -113,6 +113,10 @@ fails and stands in `signoff/pending` with its best figure and cause.
   and releases 1.1 and 1.2 did not try again. SRAM clock pins, early small
   gated groups and the late `u_mv_store` gates set the ends of the spread.
 
+Closed after release 1.2 (documents only, commit `df0c6f9`, no layout run):
+- Interface specification, section 3: the beats ignored after a DROP are those without `tuser` on both inputs.
+- Interface specification, section 5: the 1017 cycles to the end of a flush hold at `SEARCH_RANGE` 4.
+
 Closed in release 1.2:
 - The three RTL faults above, each with its bench run.
 - The bound on a cancelled stripe's remaining beats (interface specification, section 3), which the bench now enforces.
@@ -160,6 +164,9 @@ Known weaknesses:
   set apart by its `sdf_cond`. The reset ports' arcs are not read back.
 * The bench checks the bound on a cancelled stripe's remaining beats, but not
   that the beats inside the bound do leave.
+* Specification 3.1 gives the first beat after a flush as at least 1017
+  cycles after the last input beat without naming `SEARCH_RANGE` 4; at 5 to 8
+  the Schedule's port latencies make it 1020 or 1023 cycles.
 * `make lint` fails as committed: it names `tb/models/*.v`, while the models
   are `.sv` files. It is not part of CI.
 
